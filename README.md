@@ -6,7 +6,7 @@ No layout exists yet, so there is no layout picture.
 
 ## Status
 
-The repository holds the interface specification (doc/interface.rst), the locked limits of both levels (signoff/), the package and port lists of `anser_slice` and `anser_top`, and the wrappers for SRAMs, clock gates and synchronizers with behavioural models of the four macros (sim/). The unit RTL, reference model, testbench, constraints, flow and the plan document are not written yet.
+The repository holds the interface specification (doc/interface.rst), the locked limits of both levels (signoff/), the package, the RTL of the slice partition (rtl/slice/), the port list of `anser_top`, and the wrappers for SRAMs, clock gates and synchronizers with behavioural models of the four macros (sim/). The slice RTL compiles in Verilator and Icarus. Unit tests outside the repository, which the top-level testbench will replace, passed its compressed output bit for bit against a small reference of the format. Its worst-case latency from the ingress register to the egress register is 10 cycles. The top-level RTL, reference model, testbench, constraints, flow and the plan document are not committed yet.
 
 | target | limit | measured |
 |---|---|---|
