@@ -1,0 +1,1352 @@
+// Anser-CMP top-level testbench
+
+`timescale 1ns/1ps
+
+module anser_tb;
+  import anser_pkg::*;
+  import anser_tb_pkg::*;
+
+  // clocks
+  real period_ns = 1.0;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // Offset hclk by an odd phase so that its edges never meet core_clk edges.
+  initial begin
+    #0.37;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  // ports
+  logic         l2a_valid;
+  logic         l2a_ready;
+  logic         l2a_last;
+  logic [40:0]  l2a_addr;
+  logic [511:0] l2a_data;
+  logic         l2b_valid;
+  logic         l2b_ready;
+  logic         l2b_last;
+  logic [40:0]  l2b_addr;
+  logic [511:0] l2b_data;
+  logic         fab_valid;
+  logic         fab_ready;
+  logic         fab_last;
+  logic [40:0]  fab_addr;
+  logic [1:0]   fab_size;
+  logic [7:0]   fab_bytes;
+  logic         fab_raw;
+  logic [511:0] fab_data;
+  logic         md_req_valid;
+  logic         md_req_ready;
+  logic         md_req_write;
+  logic [35:0]  md_req_addr;
+  logic [63:0]  md_req_data;
+  logic         md_rsp_valid;
+  logic         md_rsp_ready;
+  logic [63:0]  md_rsp_data;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  anser_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .l2a_valid     (l2a_valid),
+    .l2a_ready     (l2a_ready),
+    .l2a_last      (l2a_last),
+    .l2a_addr      (l2a_addr),
+    .l2a_data      (l2a_data),
+    .l2b_valid     (l2b_valid),
+    .l2b_ready     (l2b_ready),
+    .l2b_last      (l2b_last),
+    .l2b_addr      (l2b_addr),
+    .l2b_data      (l2b_data),
+    .fab_valid     (fab_valid),
+    .fab_ready     (fab_ready),
+    .fab_last      (fab_last),
+    .fab_addr      (fab_addr),
+    .fab_size      (fab_size),
+    .fab_bytes     (fab_bytes),
+    .fab_raw       (fab_raw),
+    .fab_data      (fab_data),
+    .md_req_valid  (md_req_valid),
+    .md_req_ready  (md_req_ready),
+    .md_req_write  (md_req_write),
+    .md_req_addr   (md_req_addr),
+    .md_req_data   (md_req_data),
+    .md_rsp_valid  (md_rsp_valid),
+    .md_rsp_ready  (md_rsp_ready),
+    .md_rsp_data   (md_rsp_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  anser_l2_driver port_a (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .ready (l2a_ready),
+    .valid (l2a_valid),
+    .last  (l2a_last),
+    .addr  (l2a_addr),
+    .data  (l2a_data)
+  );
+
+  anser_l2_driver port_b (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .ready (l2b_ready),
+    .valid (l2b_valid),
+    .last  (l2b_last),
+    .addr  (l2b_addr),
+    .data  (l2b_data)
+  );
+
+  anser_fab_sink sink (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .fab_valid (fab_valid),
+    .fab_last  (fab_last),
+    .fab_addr  (fab_addr),
+    .fab_size  (fab_size),
+    .fab_bytes (fab_bytes),
+    .fab_raw   (fab_raw),
+    .fab_data  (fab_data),
+    .fab_ready (fab_ready)
+  );
+
+  anser_md_memory md_memory (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .md_req_valid (md_req_valid),
+    .md_req_ready (md_req_ready),
+    .md_req_write (md_req_write),
+    .md_req_addr  (md_req_addr),
+    .md_req_data  (md_req_data),
+    .md_rsp_valid (md_rsp_valid),
+    .md_rsp_ready (md_rsp_ready),
+    .md_rsp_data  (md_rsp_data)
+  );
+
+  anser_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  anser_scoreboard scoreboard (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .l2a_valid    (l2a_valid),
+    .l2a_ready    (l2a_ready),
+    .l2a_last     (l2a_last),
+    .l2a_addr     (l2a_addr),
+    .l2a_data     (l2a_data),
+    .l2b_valid    (l2b_valid),
+    .l2b_ready    (l2b_ready),
+    .l2b_last     (l2b_last),
+    .l2b_addr     (l2b_addr),
+    .l2b_data     (l2b_data),
+    .fab_valid    (fab_valid),
+    .fab_ready    (fab_ready),
+    .fab_last     (fab_last),
+    .fab_addr     (fab_addr),
+    .fab_size     (fab_size),
+    .fab_bytes    (fab_bytes),
+    .fab_raw      (fab_raw),
+    .fab_data     (fab_data),
+    .md_req_valid (md_req_valid),
+    .md_req_ready (md_req_ready),
+    .md_req_write (md_req_write),
+    .md_req_addr  (md_req_addr),
+    .md_req_data  (md_req_data),
+    .md_rsp_valid (md_rsp_valid),
+    .md_rsp_ready (md_rsp_ready)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  logic [31:0] ctrl_value = CTRL_RESET;
+
+  // cases from the reference model
+  localparam int CASE_SLOTS = 64;
+  localparam string CASE_DIRECTORY = "tests/cases/";
+  line_t case_lines [CASE_SLOTS];
+  line_t case_expect [CASE_SLOTS];
+  logic [31:0] case_sizes [CASE_SLOTS];
+  int case_count = 0;
+
+  function automatic void progress(string message);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Compare the package model with the cases that the reference model wrote
+  task automatic check_cases();
+    result_t result;
+    string path;
+    int count;
+
+    // Clear first, so that entries past the end of a file never look valid
+    foreach (case_sizes[i]) begin
+      case_sizes[i] = '0;
+      case_lines[i] = '0;
+      case_expect[i] = '0;
+    end
+
+    // Read through a path variable: literal names in a row were merged by Verilator 5.046.
+    path = {CASE_DIRECTORY, "lines.hex"};
+    $readmemh(path, case_lines);
+    path = {CASE_DIRECTORY, "expect.hex"};
+    $readmemh(path, case_expect);
+    path = {CASE_DIRECTORY, "sizes.hex"};
+    $readmemh(path, case_sizes);
+    count = 0;
+    while (count < CASE_SLOTS && case_sizes[count][31] === 1'b1) count++;
+    case_count = count;
+    for (int i = 0; i < count; i++) begin
+      result = compress_line(case_lines[i], 1'b1);
+      if (result.data !== case_expect[i] || result.packed_size !== case_sizes[i][7:0]
+          || result.fab_bytes !== case_sizes[i][15:8] || result.size !== case_sizes[i][17:16]
+          || result.raw !== case_sizes[i][20]) begin
+        fail($sformatf("bench model differs from the reference model on case %0d", i));
+      end
+      result = compress_line(case_lines[i], 1'b0);
+      if (result.data !== case_lines[i] || !result.raw || result.fab_bytes != 8'd128) begin
+        fail($sformatf("bench model does not send case %0d raw with compression off", i));
+      end
+    end
+    if (case_count == 0) fail("no cases read from tests/cases");
+    progress($sformatf("bench model matches %0d reference cases", case_count));
+  endtask
+
+  // traffic helpers
+  task automatic send(int port, logic [40:0] addr, line_t line, int gap_before = -1, int gap_between = -1,
+                      int bad_last = 0);
+    if (port == 0) port_a.push(addr, line, gap_before, gap_between, bad_last);
+    else port_b.push(addr, line, gap_before, gap_between, bad_last);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent(int limit = 200000);
+    int waited;
+    waited = 0;
+    while ((port_a.busy() || port_b.busy()) && waited <= limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited > limit) begin
+      fail($sformatf("L2 lines not taken: %0d on port A, %0d on port B", port_a.items.size(), port_b.items.size()));
+    end
+  endtask
+
+  // consecutive cycles with nothing in flight
+  int calm_cycles = 0;
+  always @(posedge core_clk) begin
+    if (!port_a.busy() && !port_b.busy() && scoreboard.idle_now() && !md_memory.read_pending) calm_cycles++;
+    else calm_cycles = 0;
+  end
+
+  task automatic wait_quiet(int limit = 200000);
+    int waited;
+    waited = 0;
+    @(posedge core_clk);
+    #0.2;
+    while (calm_cycles < 16 && waited <= limit) begin
+      @(posedge core_clk);
+      #0.2;
+      waited++;
+    end
+    if (waited > limit) report_stuck();
+  endtask
+
+  function automatic void report_stuck();
+    fail($sformatf("traffic did not drain: %0d lines due, %0d queued, %0d metadata requests due, read pending %0d, fab_valid %0d, md_req_valid %0d, L2 ready %0d %0d",
+                   scoreboard.order.size(), port_a.items.size() + port_b.items.size(),
+                   scoreboard.model.expected.size(), md_memory.read_pending, fab_valid, md_req_valid, l2a_ready, l2b_ready));
+  endfunction
+
+  // Random line of any kind, reference cases included
+  function automatic line_t random_line();
+    int pick;
+    pick = int'($urandom_range(9, 0));
+    case (pick)
+      0, 1, 2: return small_line();
+      3: return line_with_code(3);
+      4: return case_lines[$urandom_range(case_count - 1, 0)];
+      default: return sized_line(int'($urandom_range(140, 12)));
+    endcase
+  endfunction
+
+  // Line of the given code, 0 to 3
+  function automatic line_t exact_code_line(int code);
+    line_t line;
+    result_t result;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      line = line_with_code(code);
+      result = compress_line(line, 1'b1);
+      if (result.size == 2'(code)) return line;
+    end
+    fail($sformatf("no line found for size code %0d", code));
+    return line;
+  endfunction
+
+  // register helpers
+  function automatic bit hclk_register(logic [11:0] address);
+    return address == REG_ID || address == REG_HSTAT;
+  endfunction
+
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error);
+    int waits;
+    bit abandoned;
+    ahb.align();
+    ahb.transfer(write, address, 3'd2, wdata, rdata, error, waits, abandoned);
+    if (abandoned) fail($sformatf("AHB access to %h abandoned", address));
+    if (hclk_register(address) && waits != 0) fail($sformatf("access to %h had %0d wait states", address, waits));
+    if (waits > 12) fail($sformatf("access to %h had %0d wait states, more than 12", address, waits));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    reg_access(1'b1, address, value, rdata, error);
+    if (error) fail($sformatf("write of %h to %h got ERROR", value, address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    reg_access(1'b0, address, '0, value, error);
+    if (error) fail($sformatf("read of %h got ERROR", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail($sformatf("%s reads %h, expected %h", name, value, expected));
+  endtask
+
+  task automatic set_ctrl(logic [31:0] value);
+    reg_write(REG_CTRL, value);
+    ctrl_value = value & 32'hF1;
+    scoreboard.compress_en = value[0];
+  endtask
+
+  task automatic wait_status_clear(logic [31:0] mask, int limit = 4000);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    status = mask;
+    while ((status & mask) != 0 && reads < limit) begin
+      reg_read(REG_STATUS, status);
+      reads++;
+    end
+    if ((status & mask) != 0) fail($sformatf("STATUS bits %h stayed set", mask));
+  endtask
+
+  // Flush or invalidate once traffic has ended
+  task automatic md_command(bit flush, bit invalidate);
+    wait_quiet();
+    if (flush) scoreboard.model.flush();
+    if (invalidate) scoreboard.model.invalidate();
+    reg_write(REG_CMD, {30'd0, invalidate, flush});
+    wait_status_clear(32'h2);
+    wait_quiet();
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    reg_expect(REG_LINES, scoreboard.lines_sent, "LINES");
+    reg_expect(REG_RAW_LINES, scoreboard.raw_sent, "RAW_LINES");
+    reg_read(REG_MD_HITS, hits);
+    reg_read(REG_MD_MISSES, misses);
+    if (scoreboard.exact_counts) begin
+      if (hits !== scoreboard.model.hits) fail($sformatf("MD_HITS reads %0d, expected %0d", hits, scoreboard.model.hits));
+      if (misses !== scoreboard.model.misses) begin
+        fail($sformatf("MD_MISSES reads %0d, expected %0d", misses, scoreboard.model.misses));
+      end
+      reg_expect(REG_MD_WBACKS, scoreboard.model.write_backs, "MD_WBACKS");
+    end else if (hits + misses != scoreboard.model.updates) begin
+      fail($sformatf("MD_HITS + MD_MISSES is %0d, expected %0d updates", hits + misses, scoreboard.model.updates));
+    end
+    reg_expect(REG_STATUS, {22'd0, scoreboard.l2_error[1], scoreboard.l2_error[0], 8'd0}, "STATUS");
+  endtask
+
+  // Flush and compare the memory behind the md port with the model
+  task automatic check_image();
+    bit [35:0] addr;
+    bit [63:0] stored;
+    int words;
+    md_command(1'b1, 1'b0);
+    words = 0;
+    if (scoreboard.model.logical.first(addr) != 0) begin
+      do begin
+        stored = md_image.exists(addr) ? md_image[addr] : md_hash(addr);
+        if (stored !== scoreboard.model.logical[addr]) begin
+          fail($sformatf("metadata word %h is %h in memory, expected %h", addr, stored, scoreboard.model.logical[addr]));
+        end
+        words++;
+      end while (scoreboard.model.logical.next(addr) != 0);
+    end
+    if (md_image.first(addr) != 0) begin
+      do begin
+        if (!scoreboard.model.logical.exists(addr)) fail($sformatf("metadata word %h written but never updated", addr));
+      end while (md_image.next(addr) != 0);
+    end
+    progress($sformatf("memory image matches the model in %0d words", words));
+  endtask
+
+  task automatic final_checks();
+    wait_quiet();
+    check_image();
+    check_counters();
+  endtask
+
+  // resets
+  task automatic wait_core_init();
+    realtime seen;
+    bit found;
+    ahb.align();
+    ahb.poll_core_ready(1'b1, 200, seen, found);
+    if (!found) fail("HSTAT.CORE_READY never rose");
+    wait_status_clear(32'h1);
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #20.0;
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    #3.3;
+    core_rst_n = 1'b1;
+    wait_core_init();
+    progress("out of reset");
+  endtask
+
+  // hresetn pulse, asserted and released one step after hclk edges
+  task automatic ahb_reset_pulse(int low_cycles);
+    hresetn = 1'b0;
+    ahb.drive_idle();
+    @(posedge hclk);
+    for (int i = 1; i < low_cycles; i++) begin
+      @(posedge hclk);
+      if (!ahb_hreadyout || ahb_hresp) fail("hreadyout low or hresp high while hresetn is low");
+    end
+    #0.1;
+    hresetn = 1'b1;
+  endtask
+
+  // Lines from both ports, alternating
+  task automatic send_many(int count, logic [40:0] base, int stride, int kind);
+    for (int i = 0; i < count; i++) begin
+      case (kind)
+        0: send(i % 2, base + 41'(i * stride), small_line());
+        default: send(i % 2, base + 41'(i * stride), random_line());
+      endcase
+    end
+  endtask
+
+  function automatic logic [40:0] hot_address();
+    logic [35:0] word;
+    word = {25'd0, 3'($urandom_range(6, 0)), 8'($urandom_range(5, 0) + 8'd40)};
+    return {word, 5'($urandom())};
+  endfunction
+
+  // ---------------------------------------------------------------- runs
+
+  task automatic test_workload();
+    localparam int LINES = 2048;
+    localparam int WINDOW = 3000;
+    logic [40:0] base;
+    line_t lines [LINES];
+    result_t result;
+    int unsigned start_lines;
+    int unsigned start_misses;
+    int rate;
+
+    // lines of at most 64 packed bytes over 64 metadata words
+    base = 41'h0000_4000;
+    for (int i = 0; i < LINES; i++) begin
+      do begin
+        lines[i] = small_line();
+        result = compress_line(lines[i], 1'b1);
+      end while (result.fab_bytes > 64);
+    end
+
+    progress("warm the metadata cache");
+    md_memory.latency_min = 2;
+    md_memory.latency_max = 6;
+    for (int i = 0; i < LINES; i++) send(i % 2, base + 41'(i), lines[i]);
+    wait_quiet();
+
+    progress("sustained workload on both ports");
+    start_misses = scoreboard.model.misses;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < LINES; i++) send(i % 2, base + 41'(i), lines[(i + 5 * pass) % LINES]);
+    end
+    while (scoreboard.lines_sent < LINES + 256) @(posedge core_clk);
+    #0.2;
+    start_lines = scoreboard.lines_sent;
+    cycles(WINDOW);
+    #0.2;
+    rate = int'(scoreboard.lines_sent - start_lines) * 1000 / WINDOW;
+    progress($sformatf("%0d lines in %0d cycles", scoreboard.lines_sent - start_lines, WINDOW));
+    $display("FIGURE lines_per_kcycle %0d", rate);
+    if (port_a.items.size() + port_b.items.size() < 100) fail("workload ran dry inside the window");
+    if (rate < 950) fail($sformatf("line rate %0d per 1000 cycles, below 950", rate));
+    wait_quiet();
+    if (scoreboard.model.misses != start_misses) fail("metadata misses during the sustained workload");
+    final_checks();
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    int worst_slice;
+    line_t line;
+    result_t result;
+    worst = -1;
+    for (int slice = 0; slice < 4; slice++) begin
+      set_ctrl(32'h1 | (32'h10 << slice));
+      worst_slice = -1;
+      for (int i = 0; i < 9; i++) begin
+        do begin
+          case (i % 3)
+            0: line = small_line();
+            1: line = sized_line(int'($urandom_range(96, 70)));
+            default: line = line_with_code(3);
+          endcase
+          result = compress_line(line, 1'b1);
+        end while ((i % 3 == 0 && result.fab_bytes > 64) || (i % 3 == 1 && (result.fab_bytes <= 64 || result.raw))
+                   || (i % 3 == 2 && !result.raw));
+        wait_quiet();
+        scoreboard.clear_latency();
+        send(i % 2, 41'h100 + 41'(i), line);
+        wait_quiet();
+        if (scoreboard.last_latency < 0) fail("no latency measured");
+        if (scoreboard.last_latency > worst_slice) worst_slice = scoreboard.last_latency;
+      end
+      progress($sformatf("slice %0d largest latency %0d cycles", slice, worst_slice));
+      if (worst_slice > worst) worst = worst_slice;
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 19) fail($sformatf("line latency %0d cycles, above 19", worst));
+    set_ctrl(CTRL_RESET);
+    final_checks();
+  endtask
+
+  task automatic test_sizes();
+    int sizes [6][2] = '{'{60, 64}, '{65, 70}, '{90, 96}, '{97, 100}, '{120, 140}, '{12, 24}};
+    int group_sets [5][4] = '{'{8, 8, 8, 32}, '{32, 8, 8, 8}, '{10, 10, 10, 35}, '{3, 3, 25, 35}, '{11, 11, 8, 35}};
+    int range;
+    int groups [4];
+    bit found;
+    line_t line;
+
+    progress("reference cases through the block");
+    for (int round = 0; round < 2; round++) begin
+      sink.ready_percent = (round == 0) ? 100 : 50;
+      for (int i = 0; i < case_count; i++) send(i % 2, 41'h2000 + 41'(i), case_lines[i]);
+      wait_quiet();
+    end
+
+    progress("compressible and raw lines interleaved under back-pressure");
+    sink.ready_percent = 40;
+    sink.burst_percent = 10;
+    sink.burst_min = 20;
+    sink.burst_max = 120;
+    for (int i = 0; i < 160; i++) begin
+      range = (i % 2 == 0) ? int'($urandom_range(2, 0)) : 3 + int'($urandom_range(1, 0));
+      if (i % 7 == 6) range = 5;
+      send(i % 2, 41'h3000 + 41'(3 * i), sized_line(int'($urandom_range(sizes[range][1], sizes[range][0]))));
+    end
+    wait_quiet();
+    sink.burst_percent = 0;
+
+    progress("row write queue, one slice at a time");
+    for (int slice = 0; slice < 4; slice += 3) begin
+      set_ctrl(32'h1 | (32'h10 << slice));
+      for (int round = 0; round < 2; round++) begin
+        sink.ready_percent = (round == 0) ? 100 : 60;
+        for (int i = 0; i < 20; i++) begin
+          for (int g = 0; g < 4; g++) groups[g] = group_sets[(i < 10) ? (i % 2) : 2 + (i % 3)][g];
+          line = grouped_line(groups, found);
+          if (!found) fail($sformatf("no line packs to groups %0d %0d %0d %0d", groups[0], groups[1], groups[2], groups[3]));
+          send(0, 41'h4000 + 41'(i), line, 0, 0);
+        end
+        wait_quiet();
+      end
+    end
+    set_ctrl(CTRL_RESET);
+    sink.ready_percent = 100;
+
+    progress($sformatf("size codes sent: %0d, %0d, %0d, %0d", scoreboard.code_count[0], scoreboard.code_count[1],
+                       scoreboard.code_count[2], scoreboard.code_count[3]));
+    for (int code = 0; code < 4; code++) begin
+      if (scoreboard.code_count[code] < 10) fail($sformatf("only %0d lines of size code %0d", scoreboard.code_count[code], code));
+    end
+    final_checks();
+  endtask
+
+  task automatic test_order();
+    logic [40:0] addr;
+    int ties_before;
+    int contested_before;
+    line_t line;
+    result_t result;
+
+    progress("gapped beats on both ports");
+    port_a.beat_gap_percent = 50;
+    port_b.beat_gap_percent = 50;
+    port_a.line_gap_percent = 30;
+    port_b.line_gap_percent = 30;
+    port_a.max_gap = 6;
+    port_b.max_gap = 6;
+    for (int i = 0; i < 160; i++) begin
+      addr = ($urandom_range(3, 0) == 0) ? 41'h5000 + 41'($urandom_range(7, 0)) : 41'h6000 + 41'(i);
+      send(int'($urandom_range(1, 0)), addr, random_line());
+    end
+    wait_quiet();
+    port_a.beat_gap_percent = 0;
+    port_b.beat_gap_percent = 0;
+    port_a.line_gap_percent = 0;
+    port_b.line_gap_percent = 0;
+
+    progress("port B line with a long gap around a whole port A line");
+    for (int i = 0; i < 10; i++) begin
+      send(1, 41'h7000 + 41'(i), random_line(), 0, 8);
+      send(0, 41'h7000 + 41'(i), random_line(), 2, 0);
+      wait_quiet();
+    end
+
+    progress("same address on both ports");
+    for (int i = 0; i < 40; i++) begin
+      addr = 41'h7100 + 41'($urandom_range(15, 0));
+      send(0, addr, random_line(), int'($urandom_range(3, 0)), int'($urandom_range(2, 0)));
+      send(1, addr, random_line(), int'($urandom_range(3, 0)), int'($urandom_range(2, 0)));
+    end
+    wait_quiet();
+
+    progress("first beats in the same cycle");
+    ties_before = scoreboard.ties;
+    for (int i = 0; i < 30; i++) begin
+      port_a.hold = 1'b1;
+      port_b.hold = 1'b1;
+      addr = 41'h7200 + 41'(i % 4);
+      send(0, addr, random_line(), 0, 0);
+      send(1, addr, random_line(), 0, 0);
+      cycles(3);
+      port_a.hold = 1'b0;
+      port_b.hold = 1'b0;
+      wait_quiet();
+    end
+    progress($sformatf("%0d first beats taken in the same cycle", scoreboard.ties - ties_before));
+    if (scoreboard.ties - ties_before < 25) fail("too few first beats taken in the same cycle");
+
+    progress("fairness with both ports saturated");
+    contested_before = scoreboard.contested;
+    for (int i = 0; i < 300; i++) begin
+      do begin
+        line = (i % 3 == 0) ? line_with_code(3) : sized_line(int'($urandom_range(128, 65)));
+        result = compress_line(line, 1'b1);
+      end while (result.fab_bytes <= 64);
+      send(i % 2, 41'h8000 + 41'(i), line);
+    end
+    wait_quiet();
+    progress($sformatf("%0d lines taken while the other port waited", scoreboard.contested - contested_before));
+    if (scoreboard.contested - contested_before < 50) fail("ports were not saturated");
+    final_checks();
+  endtask
+
+  task automatic test_metadata();
+    logic [63:0] script [256];
+    logic [103:0] requests [256];
+    logic [103:0] image [256];
+    logic [31:0] counters [3];
+    md_request_t request;
+    bit [35:0] addr;
+    int op;
+    int entries;
+    int strides [2] = '{1, 4};
+    int unsigned start_lines;
+    int unsigned start_misses;
+    longint span;
+    int rate;
+    string path;
+
+    // script and expected requests from the reference model
+    foreach (script[i]) begin
+      script[i] = {4'hF, 60'd0};
+      requests[i] = '0;
+      image[i] = '0;
+    end
+    path = {CASE_DIRECTORY, "md_script.hex"};
+    $readmemh(path, script);
+    path = {CASE_DIRECTORY, "md_requests.hex"};
+    $readmemh(path, requests);
+    path = {CASE_DIRECTORY, "md_image.hex"};
+    $readmemh(path, image);
+    path = {CASE_DIRECTORY, "md_counters.hex"};
+    $readmemh(path, counters);
+
+    progress("reference model script: misses, evictions, fill and update, flush, invalidate");
+    md_memory.latency_min = 1;
+    md_memory.latency_max = 12;
+    for (int i = 0; i < 256 && requests[i][103] === 1'b1; i++) begin
+      request.write = requests[i][100];
+      request.addr = requests[i][99:64];
+      request.data = requests[i][63:0];
+      scoreboard.script.push_back(request);
+    end
+    scoreboard.script_active = 1'b1;
+    for (int i = 0; i < 256 && script[i][63:60] != 4'hF; i++) begin
+      op = int'(script[i][63:60]);
+      case (op)
+        1: send(0, script[i][40:0], exact_code_line(int'(script[i][57:56])), 0, 0);
+        2: wait_quiet();
+        3: md_command(script[i][56], script[i][57]);
+        default: fail($sformatf("unknown script entry %h", script[i]));
+      endcase
+    end
+    wait_quiet();
+    if (scoreboard.script.size() != 0) fail($sformatf("%0d reference metadata requests not seen", scoreboard.script.size()));
+    scoreboard.script_active = 1'b0;
+    entries = 0;
+    for (int i = 0; i < 256 && image[i][103] === 1'b1; i++) begin
+      entries++;
+      addr = image[i][99:64];
+      if (!md_image.exists(addr) || md_image[addr] !== image[i][63:0]) begin
+        fail($sformatf("metadata word %h differs from the reference image", addr));
+      end
+    end
+    if (md_image.num() != entries) fail($sformatf("%0d words written, reference image has %0d", md_image.num(), entries));
+    reg_expect(REG_MD_HITS, counters[0], "MD_HITS");
+    reg_expect(REG_MD_MISSES, counters[1], "MD_MISSES");
+    reg_expect(REG_MD_WBACKS, counters[2], "MD_WBACKS");
+
+    progress("evictions with slow and stalling metadata memory");
+    md_memory.latency_max = 40;
+    md_memory.ready_percent = 70;
+    for (int i = 0; i < 300; i++) begin
+      addr = {24'd0, 4'($urandom_range(7, 0)), 8'd20 + 8'($urandom_range(3, 0))};
+      send(i % 2, {addr, 5'($urandom())}, line_with_code(int'($urandom_range(3, 0))));
+    end
+    wait_quiet();
+    md_memory.ready_percent = 100;
+
+    progress("strided hit streams");
+    md_memory.latency_min = 3;
+    md_memory.latency_max = 3;
+    foreach (strides[s]) begin
+      md_command(1'b0, 1'b1);
+      for (int j = 0; j < 256; j++) send(j % 2, {36'h100 + 36'(j * strides[s]), 5'(j)}, small_line());
+      wait_quiet();
+      start_lines = scoreboard.lines_sent;
+      start_misses = scoreboard.model.misses;
+      for (int j = 0; j < 512; j++) begin
+        int offset;
+        offset = (j % 256) * strides[s];
+        send(j % 2, {36'h100 + 36'(offset), 5'(j * 5)}, small_line());
+      end
+      wait_quiet();
+      if (scoreboard.model.misses != start_misses) fail("metadata misses in the strided hit stream");
+      span = scoreboard.completion_edge[start_lines + 512] - scoreboard.completion_edge[start_lines + 1] + 1;
+      rate = int'(longint'(511) * 1000 / span);
+      progress($sformatf("strided lines_per_kcycle %0d at a %0d KB stride", rate, 4 * strides[s]));
+      if (rate < 500) fail($sformatf("strided hit rate %0d per 1000 cycles, below 500", rate));
+    end
+
+    progress("flush while lines flow");
+    md_memory.latency_min = 1;
+    md_memory.latency_max = 20;
+    scoreboard.model.loose = 1'b1;
+    scoreboard.exact_counts = 1'b0;
+    for (int i = 0; i < 300; i++) send(i % 2, hot_address(), random_line());
+    while (scoreboard.lines_sent < start_lines + 512 + 100) @(posedge core_clk);
+    reg_write(REG_CMD, 32'h1);
+    wait_status_clear(32'h2);
+    wait_quiet();
+    check_image();
+
+    // resume exact checking from an empty cache
+    md_command(1'b0, 1'b1);
+    scoreboard.model.loose = 1'b0;
+    scoreboard.model.invalidate();
+    scoreboard.model.shadow = md_image;
+    scoreboard.model.logical = md_image;
+    for (int i = 0; i < 100; i++) send(i % 2, hot_address(), random_line());
+    final_checks();
+  endtask
+
+  task automatic test_backpressure();
+    progress("fabric stalled for 400 cycles");
+    sink.force_low = 1'b1;
+    send_many(300, 41'h9000, 1, 1);
+    cycles(400);
+    if (l2a_ready || l2b_ready) fail("L2 ports still ready after 400 cycles of fabric stall");
+    progress($sformatf("%0d lines waiting inside the block", scoreboard.order.size()));
+    sink.force_low = 1'b0;
+
+    progress("random toggling");
+    sink.ready_percent = 50;
+    cycles(500);
+
+    progress("long random stalls");
+    sink.ready_percent = 90;
+    sink.burst_percent = 20;
+    sink.burst_min = 100;
+    sink.burst_max = 400;
+    send_many(200, 41'hA000, 3, 1);
+    wait_sent();
+    sink.burst_percent = 0;
+    sink.ready_percent = 30;
+    send_many(200, 41'hB000, 1, 0);
+    wait_quiet();
+    sink.ready_percent = 100;
+    progress($sformatf("%0d stalled fabric cycles", sink.stall_cycles));
+    final_checks();
+  endtask
+
+  task automatic test_core_reset();
+    realtime fall_time;
+    realtime rise_time;
+    realtime second_edge_time;
+    realtime seen;
+    bit found;
+    logic [31:0] value;
+    logic [31:0] before_hits;
+    logic [31:0] before_misses;
+    logic [31:0] hstat_before;
+    logic [31:0] hstat_after;
+    bit error;
+    int waits;
+    bit abandoned;
+    int errors_seen;
+    logic [31:0] expected_ctrl;
+
+    progress("dirty cache, error bit and a changed CTRL");
+    send_many(200, 41'h1000, 7, 1);
+    send(0, 41'h5000, small_line(), -1, -1, 1);
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h100, "STATUS");
+    set_ctrl(32'h51);
+
+    progress("misses outstanding and a fabric line half sent");
+    md_memory.latency_min = 150;
+    md_memory.latency_max = 150;
+    sink.stop_mid_line = 1'b1;
+    for (int i = 0; i < 2; i++) send(i % 2, 41'h20000 + 41'(64 * i), small_line());
+    for (int i = 2; i < 40; i++) send(i % 2, 41'h20000 + 41'(64 * i), exact_code_line(2 + i % 2));
+    for (int i = 0; i < 4000 && !(md_memory.read_pending && sink.mid_line); i++) @(posedge core_clk);
+    if (!(md_memory.read_pending && sink.mid_line)) fail("no metadata read outstanding with a fabric line half sent");
+
+    progress("core reset alone with CORE_READY timing");
+    fork
+      begin
+        cycles(6);
+        #0.23;
+        fall_time = $realtime;
+        core_rst_n = 1'b0;
+        #10.0;
+        core_rst_n = 1'b1;
+        rise_time = $realtime;
+        @(posedge core_clk);
+        @(posedge core_clk);
+        second_edge_time = $realtime;
+      end
+      begin
+        ahb.align();
+        ahb.poll_core_ready(1'b0, 100, seen, found);
+        if (!found) fail("CORE_READY did not fall");
+        else if (seen - fall_time > 10.0) fail($sformatf("CORE_READY read 0 only %0.2f ns after the fall", seen - fall_time));
+        progress($sformatf("CORE_READY read 0 %0.2f ns after the fall", seen - fall_time));
+      end
+    join
+    sink.stop_mid_line = 1'b0;
+    md_memory.latency_min = 1;
+    md_memory.latency_max = 10;
+    ahb.poll_core_ready(1'b1, 100, seen, found);
+    if (!found) fail("CORE_READY did not rise");
+    else if (seen - second_edge_time > 10.0) begin
+      fail($sformatf("CORE_READY read 1 only %0.2f ns after the rise", seen - rise_time));
+    end
+    progress($sformatf("CORE_READY read 1 %0.2f ns after the rise", seen - rise_time));
+
+    // first access after CORE_READY, registers at reset values
+    ahb.transfer(1'b0, REG_CTRL, 3'd2, '0, value, error, waits, abandoned);
+    if (error || value !== CTRL_RESET) fail($sformatf("first CTRL read after CORE_READY: %h error %0d", value, error));
+    ctrl_value = CTRL_RESET;
+    reg_read(REG_STATUS, value);
+    if (value !== 32'h1) fail($sformatf("STATUS reads %h right after the core reset, expected INIT_BUSY alone", value));
+    reg_expect(REG_LINES, 32'd0, "LINES");
+    reg_expect(REG_RAW_LINES, 32'd0, "RAW_LINES");
+    reg_expect(REG_MD_HITS, 32'd0, "MD_HITS");
+    reg_expect(REG_MD_MISSES, 32'd0, "MD_MISSES");
+    reg_expect(REG_MD_WBACKS, 32'd0, "MD_WBACKS");
+    wait_quiet();
+    progress($sformatf("first line taken %0d cycles after the release", scoreboard.first_accept_after_release));
+
+    progress("cache empty after the reset");
+    reg_read(REG_MD_HITS, before_hits);
+    reg_read(REG_MD_MISSES, before_misses);
+    send(0, 41'h1000, small_line());
+    wait_quiet();
+    reg_expect(REG_MD_HITS, before_hits, "MD_HITS");
+    reg_expect(REG_MD_MISSES, before_misses + 1, "MD_MISSES");
+
+    progress("core register accesses during a second reset");
+    send_many(300, 41'h30000, 1, 1);
+    errors_seen = 0;
+    expected_ctrl = CTRL_RESET;
+    fork
+      begin
+        cycles(40);
+        #0.41;
+        core_rst_n = 1'b0;
+        #60.0;
+        core_rst_n = 1'b1;
+      end
+      begin
+        ahb.align();
+        ahb.poll_core_ready(1'b0, 100, seen, found);
+        do begin
+          reg_read(REG_HSTAT, hstat_before);
+          ahb.align();
+          ahb.transfer(1'b1, REG_CTRL, 3'd2, 32'h21, value, error, waits, abandoned);
+          reg_read(REG_HSTAT, hstat_after);
+          if (!hstat_before[0] && !hstat_after[0] && !error) fail("CTRL write answered OKAY while CORE_READY was 0");
+          if (hstat_before[0] && error) fail("CTRL write answered ERROR after CORE_READY read 1");
+          if (error) errors_seen++;
+          else expected_ctrl = 32'h21;
+        end while (!hstat_before[0]);
+      end
+    join
+    progress($sformatf("%0d core register accesses answered ERROR", errors_seen));
+    if (errors_seen == 0) fail("no ERROR seen during the core reset");
+    reg_expect(REG_CTRL, expected_ctrl, "CTRL");
+    set_ctrl(CTRL_RESET);
+    wait_quiet();
+    progress($sformatf("first line taken %0d cycles after the release", scoreboard.first_accept_after_release));
+    final_checks();
+  endtask
+
+  task automatic test_ahb_reset();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] first;
+    logic [31:0] again;
+    logic [31:0] lines_before;
+    logic [31:0] lines_after;
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    bit abandoned;
+    int took_effect;
+    bit abandoned_write;
+    int interrupted;
+
+    progress("traffic with a changed CTRL");
+    port_a.line_gap_percent = 60;
+    port_b.line_gap_percent = 60;
+    port_a.max_gap = 8;
+    port_b.max_gap = 8;
+    sink.ready_percent = 80;
+    send_many(1200, 41'hC000, 1, 1);
+    set_ctrl(32'h31);
+    reg_read(REG_LINES, lines_before);
+
+    progress("hresetn alone, then a CTRL read in the first cycle");
+    ahb.align();
+    ahb_reset_pulse(4);
+    ahb.transfer(1'b0, REG_CTRL, 3'd2, '0, rdata, error, waits, abandoned);
+    if (error || rdata !== 32'h31) fail($sformatf("CTRL reads %h after hresetn, expected 31", rdata));
+    if (waits > 12) fail($sformatf("first CTRL read after hresetn had %0d wait states", waits));
+
+    progress("hresetn, then an ID read in the first cycle");
+    ahb.align();
+    ahb_reset_pulse(3);
+    ahb.transfer(1'b0, REG_ID, 3'd2, '0, rdata, error, waits, abandoned);
+    if (error || rdata !== ID_VALUE || waits != 0) fail($sformatf("ID reads %h after hresetn", rdata));
+
+    progress("hresetn, then a CTRL write in the first cycle");
+    ahb.align();
+    ahb_reset_pulse(5);
+    ahb.transfer(1'b1, REG_CTRL, 3'd2, 32'h51, rdata, error, waits, abandoned);
+    if (error) fail("CTRL write in the first cycle after hresetn got ERROR");
+    ctrl_value = 32'h51;
+    reg_expect(REG_CTRL, 32'h51, "CTRL");
+
+    progress("hresetn in the middle of CTRL write crossings");
+    took_effect = 0;
+    interrupted = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      old_value = ctrl_value;
+      new_value = (old_value == 32'h51) ? 32'hA1 : 32'h51;
+      ahb.align();
+      fork
+        ahb.transfer(1'b1, REG_CTRL, 3'd2, new_value, rdata, error, waits, abandoned_write);
+        begin
+          @(posedge hclk);
+          repeat (delay) @(posedge hclk);
+          #0.1;
+          ahb_reset_pulse(3);
+        end
+      join
+      ahb.transfer(1'b0, REG_CTRL, 3'd2, '0, first, error, waits, abandoned);
+      if (error || abandoned) fail("CTRL read in the first cycle after hresetn failed");
+      if (waits > 12) fail($sformatf("CTRL read after hresetn had %0d wait states", waits));
+      repeat (30) @(posedge hclk);
+      reg_read(REG_CTRL, again);
+      if (first !== old_value && first !== new_value) begin
+        fail($sformatf("CTRL is %h after hresetn %0d cycles into a write of %h over %h", first, delay, new_value, old_value));
+      end
+      if (again !== first) fail($sformatf("CTRL changed from %h to %h after the crossing settled", first, again));
+      if (first === new_value) took_effect++;
+      if (abandoned_write) interrupted++;
+      if (!abandoned_write && first !== new_value) fail($sformatf("completed CTRL write of %h lost at hresetn", new_value));
+      ctrl_value = again;
+    end
+    progress($sformatf("%0d of 12 writes met by hresetn before completing, %0d of 12 took effect", interrupted, took_effect));
+    if (interrupted == 0) fail("no CTRL write was in flight at hresetn");
+
+    reg_read(REG_LINES, lines_after);
+    if (lines_after <= lines_before) fail("no lines sent across the hresetn pulses");
+    set_ctrl(CTRL_RESET);
+    sink.ready_percent = 100;
+    wait_quiet();
+    final_checks();
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped [10] = '{12'h008, 12'h00C, 12'h01C, 12'h034, 12'h038, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    bit abandoned;
+    logic [2:0] sizes [3] = '{3'd0, 3'd1, 3'd3};
+    int unsigned raw_before;
+    int unsigned accepted_before;
+
+    progress("reset values");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_HSTAT, 32'h1, "HSTAT");
+    reg_expect(REG_CTRL, CTRL_RESET, "CTRL");
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_expect(REG_CMD, 32'h0, "CMD");
+    reg_expect(REG_LINES, 32'h0, "LINES");
+    reg_expect(REG_RAW_LINES, 32'h0, "RAW_LINES");
+    reg_expect(REG_MD_HITS, 32'h0, "MD_HITS");
+    reg_expect(REG_MD_MISSES, 32'h0, "MD_MISSES");
+    reg_expect(REG_MD_WBACKS, 32'h0, "MD_WBACKS");
+
+    progress("write masks");
+    set_ctrl(32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'hF1, "CTRL");
+    set_ctrl(32'hFFFF_FF0E);
+    reg_expect(REG_CTRL, 32'h00, "CTRL");
+    for (int b = 0; b < 5; b++) begin
+      set_ctrl(b == 0 ? 32'h1 : 32'h10 << (b - 1));
+      reg_expect(REG_CTRL, b == 0 ? 32'h1 : 32'h10 << (b - 1), "CTRL");
+    end
+    set_ctrl(CTRL_RESET);
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_write(REG_HSTAT, 32'h0);
+    reg_expect(REG_HSTAT, 32'h1, "HSTAT");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_write(REG_CMD, 32'h0);
+    reg_expect(REG_CMD, 32'h0, "CMD");
+    for (logic [11:0] address = REG_LINES; address <= REG_MD_WBACKS; address += 4) begin
+      reg_write(address, 32'h1234_5678);
+      reg_expect(address, 32'h0, "counter");
+    end
+
+    progress("unmapped addresses");
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'h0, $sformatf("address %h", unmapped[i]));
+    end
+    reg_expect(REG_CTRL, CTRL_RESET, "CTRL");
+
+    progress("byte, halfword and doubleword accesses");
+    foreach (sizes[i]) begin
+      ahb.align();
+      ahb.transfer(1'b1, REG_CTRL, sizes[i], 32'h0, rdata, error, waits, abandoned);
+      if (!error) fail($sformatf("CTRL write with HSIZE %0d got OKAY", sizes[i]));
+      ahb.align();
+      ahb.transfer(1'b0, REG_ID, sizes[i], 32'h0, rdata, error, waits, abandoned);
+      if (!error) fail($sformatf("ID read with HSIZE %0d got OKAY", sizes[i]));
+      ahb.align();
+      ahb.transfer(1'b1, REG_CMD, sizes[i], 32'h3, rdata, error, waits, abandoned);
+      if (!error) fail($sformatf("CMD write with HSIZE %0d got OKAY", sizes[i]));
+    end
+    reg_expect(REG_CTRL, CTRL_RESET, "CTRL");
+
+    progress("IDLE and BUSY transfers");
+    ahb.align();
+    ahb.idle_transfer(2'b00, REG_CTRL);
+    ahb.idle_transfer(2'b01, REG_CTRL);
+    ahb.idle_transfer(2'b00, REG_CMD);
+    reg_expect(REG_CTRL, CTRL_RESET, "CTRL");
+
+    progress("SLICE_EN at 0 takes no line");
+    set_ctrl(32'h01);
+    accepted_before = scoreboard.lines_accepted;
+    send(0, 41'hD000, small_line());
+    send(1, 41'hD001, small_line());
+    cycles(200);
+    if (scoreboard.lines_accepted != accepted_before || port_a.second_beat || port_b.second_beat) begin
+      fail("a line was taken with SLICE_EN at 0");
+    end
+    set_ctrl(CTRL_RESET);
+    wait_quiet();
+
+    progress("each slice alone");
+    for (int slice = 0; slice < 4; slice++) begin
+      set_ctrl(32'h1 | (32'h10 << slice));
+      send_many(12, 41'hD100 + 41'(slice * 16), 1, 1);
+      wait_quiet();
+    end
+    set_ctrl(CTRL_RESET);
+
+    progress("COMPRESS_EN at 0 sends every line raw");
+    set_ctrl(32'hF0);
+    raw_before = scoreboard.raw_sent;
+    send_many(24, 41'hD200, 1, 0);
+    wait_quiet();
+    if (scoreboard.raw_sent - raw_before != 24) fail("lines sent compressed with COMPRESS_EN at 0");
+    set_ctrl(CTRL_RESET);
+    send_many(8, 41'hD200, 1, 0);
+    wait_quiet();
+
+    progress("L2 error bits");
+    send(0, 41'hD300, small_line(), -1, -1, 1);
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h100, "STATUS");
+    send(1, 41'hD301, small_line(), -1, -1, 2);
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h300, "STATUS");
+    reg_write(REG_STATUS, 32'h100);
+    scoreboard.l2_error[0] = 1'b0;
+    reg_expect(REG_STATUS, 32'h200, "STATUS");
+    reg_write(REG_STATUS, 32'h200);
+    scoreboard.l2_error[1] = 1'b0;
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+
+    progress("CMD ignored while a flush runs");
+    send_many(20, 41'hD400, 32, 1);
+    wait_quiet();
+    md_memory.force_low = 1'b1;
+    scoreboard.model.flush();
+    reg_write(REG_CMD, 32'h1);
+    reg_read(REG_STATUS, value);
+    if (!value[1]) fail("CMD_BUSY not set while the flush waits for the metadata port");
+    reg_write(REG_CMD, 32'h2);
+    reg_read(REG_STATUS, value);
+    if (!value[1]) fail("CMD_BUSY fell while the metadata port was stalled");
+    md_memory.force_low = 1'b0;
+    wait_status_clear(32'h2);
+    wait_quiet();
+    send_many(20, 41'hD400, 32, 0);
+    wait_quiet();
+
+    progress("flush and invalidate together");
+    md_command(1'b1, 1'b1);
+    send_many(20, 41'hD400, 32, 0);
+    wait_quiet();
+    final_checks();
+  endtask
+
+  task automatic test_random();
+    int percents [4] = '{100, 90, 60, 30};
+    for (int block = 0; block < 8; block++) begin
+      sink.ready_percent = percents[$urandom_range(3, 0)];
+      sink.burst_percent = ($urandom_range(3, 0) == 0) ? 5 : 0;
+      sink.burst_min = 20;
+      sink.burst_max = 200;
+      md_memory.latency_min = 1;
+      md_memory.latency_max = int'($urandom_range(30, 1));
+      md_memory.ready_percent = ($urandom_range(1, 0) == 0) ? 100 : 70;
+      port_a.line_gap_percent = int'($urandom_range(40, 0));
+      port_b.line_gap_percent = int'($urandom_range(40, 0));
+      port_a.beat_gap_percent = int'($urandom_range(30, 0));
+      port_b.beat_gap_percent = int'($urandom_range(30, 0));
+      if (block == 5) begin
+        wait_quiet();
+        set_ctrl(32'hF0);
+      end else if (block == 6) begin
+        wait_quiet();
+        set_ctrl(CTRL_RESET);
+      end else begin
+        set_ctrl({24'd0, 4'($urandom_range(15, 1)), 4'h1});
+      end
+      progress($sformatf("block %0d: fabric ready %0d%%, metadata latency up to %0d", block, sink.ready_percent,
+                         md_memory.latency_max));
+      for (int i = 0; i < 80; i++) begin
+        logic [40:0] addr;
+        case ($urandom_range(3, 0))
+          0, 1: addr = hot_address();
+          2: addr = 41'hE000 + 41'(block * 80 + i);
+          default: addr = 41'(scoreboard.next_id % 64) + 41'h5000;
+        endcase
+        send(int'($urandom_range(1, 0)), addr, random_line());
+      end
+      wait_sent();
+    end
+    set_ctrl(CTRL_RESET);
+    wait_quiet();
+    sink.ready_percent = 100;
+    md_memory.ready_percent = 100;
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  task automatic finish_run();
+    if (port_a.busy() || port_b.busy()) fail("L2 lines left in the drivers");
+    if (scoreboard.order.size() != 0) fail($sformatf("%0d lines never left the block", scoreboard.order.size()));
+    if (scoreboard.model.expected.size() != 0) begin
+      fail($sformatf("%0d metadata requests never issued", scoreboard.model.expected.size()));
+    end
+    progress($sformatf("%0d lines accepted, %0d sent, %0d raw, %0d metadata requests, %0d core cycles",
+                       scoreboard.lines_accepted, scoreboard.lines_sent, scoreboard.raw_sent, scoreboard.md_requests,
+                       scoreboard.edge_count));
+    if (bench_log::errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", bench_log::errors);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #2_000_000.0;
+    fail("watchdog: run did not finish in 2 ms of simulated time");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // Start the selected run after reset. Each run has its own process,
+  // which keeps the generated C++ functions small enough to compile quickly.
+  int selected = -1;
+  string runs [10] = '{"workload", "latency", "sizes", "order", "metadata", "backpressure", "core_reset",
+                       "ahb_reset", "registers", "random"};
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    progress($sformatf("seed %0d, core_clk period %0.3f ns", seed, period_ns));
+    check_cases();
+    power_on_reset();
+    foreach (runs[i]) begin
+      if (runs[i] == test_name) selected = i;
+    end
+    if (selected < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected == 0);
+    test_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 1);
+    test_latency();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 2);
+    test_sizes();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 3);
+    test_order();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 4);
+    test_metadata();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 5);
+    test_backpressure();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 6);
+    test_core_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 7);
+    test_ahb_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 8);
+    test_registers();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 9);
+    test_random();
+    finish_run();
+  end
+
+endmodule
