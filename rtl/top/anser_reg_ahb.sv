@@ -104,7 +104,6 @@ module anser_reg_ahb (
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
       hrdata_q <= 32'd0;
-      req_q <= 1'b0;
     end else begin
       case (state_q)
         ST_IDLE: begin
@@ -134,24 +133,35 @@ module anser_reg_ahb (
             hresp_q <= 1'b1;
             state_q <= ST_ERROR;
           end else if (launch) begin
-            req_q <= 1'b1;
             state_q <= ST_WAIT;
           end
         end
 
         ST_WAIT: begin
           if (ack_sync) begin
-            req_q <= 1'b0;
             hreadyout_q <= 1'b1;
             hrdata_q <= core_rdata;
             state_q <= ST_IDLE;
           end else if (!core_ready) begin
-            req_q <= 1'b0;
             hresp_q <= 1'b1;
             state_q <= ST_ERROR;
           end
         end
       endcase
+    end
+  end
+
+  // Run every request through all four handshake phases. hresetn leaves the
+  // request alone, because an acknowledge that is still on its way would
+  // otherwise complete the next transfer. Only a core reset, which also clears
+  // the acknowledge, drops it early.
+  always_ff @(posedge hclk) begin
+    if (!core_ready) begin
+      req_q <= 1'b0;
+    end else if (launch) begin
+      req_q <= 1'b1;
+    end else if (ack_sync) begin
+      req_q <= 1'b0;
     end
   end
 
