@@ -1,0 +1,355 @@
+Anser-CMP design review
+=======================
+
+Before design work the plan was read against the requirements alone and broken
+with concrete cases: area and pin counts against the floorplan, timing budgets
+across the levels and corners, the clock and power plans, and the design's own
+hazards. Each fault below comes with the case that shows it. The plan and the
+interface specification were then fixed, and no limit was eased. Rows R1 to R12
+come from that first review and rows S1 to S6 from a second one of the revised
+plan. Rows P1 to P5 were found while the plan's sizes and budgets were derived.
+
+Severity is high where data, order or configuration can be wrong, medium where
+a limit or a rate is missed, and low where the plan was inaccurate but the
+design would still work. The last column names the testbench run (``+test=``)
+or the flow step that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Metadata hits on a new word every line, all in one way, cost a read and
+       a write of one single-port bank each, so the collector falls to half the
+       line rate.
+     - high
+     - Banked data arrays with per-bank update queues that merge updates to a
+       queued word, dirty and pseudo-LRU bits in flops. The plan states the
+       true rate (one per cycle within a word or across banks, one per two
+       cycles at worst).
+     - ``workload`` (``FIGURE lines_per_kcycle``), ``metadata`` (strided hits
+       at the stated worst rate)
+   * - R2
+     - Port B sends a line's first beat, pauses, and port A sends a whole line
+       meanwhile. Ordering by last beat reverses a same-address pair and can
+       pair a line with the wrong address.
+     - high
+     - Lines leave in first-beat order (port A first at a tie), the
+       dispatch-order entry is pushed at reservation, and only slices with an
+       idle ingress bus are chosen.
+     - ``order`` (gapped beats, same-address pairs on both ports)
+   * - R3
+     - A line that packs to 100 bytes writes a fourth row into the next slot
+       while it waits behind fabric back-pressure.
+     - high
+     - The packer writes no row past a line's 96th byte.
+     - ``sizes`` (97 to 140 packed bytes among compressible lines),
+       ``backpressure``
+   * - R4
+     - A core reset with a metadata read outstanding lets the old response
+       answer the first miss after reset. A reset between two beats leaves half
+       a line on a port.
+     - high
+     - The L2, fabric and metadata partners share the core reset, so a core
+       reset ends transfers on both sides.
+     - ``core_reset`` (mid-traffic with a miss outstanding, access in the
+       first cycle after release)
+   * - R5
+     - The tag macro powers up with arbitrary bits, so the first miss can
+       write back a random dirty word, and ``md_req_valid`` is unknown in a
+       four-state run.
+     - high
+     - The controller clears all 256 tag rows after every core reset, with the
+       L2 ports not ready, and unflushed dirty codes are lost.
+     - four-state Icarus run, ``core_reset``. A gate-level run from random
+       memory contents does not exist yet.
+   * - R6
+     - At SLICE_WORDS = 4 the dispatcher and gather add six cycles over the
+       19-cycle limit, and at 16 a slice gets 1,024 bits in two cycles while
+       its buffers write 256 bits per cycle.
+     - medium
+     - 16 is not used. P3 shows that 4 cannot meet the limit either, so the
+       value stays 8.
+     - ``latency`` (``FIGURE latency_cycles``). The first synthesis, which
+       records the value, has not run yet.
+   * - R7
+     - Outer-position budgets of 400 ps (outer slice), 250 ps (feedthrough)
+       and 400 ps (top) add up to 1,050 ps, so each level can pass while the
+       flat path fails.
+     - medium
+     - Budgets derived at the outer position (300 ps out, 380 ps in, 350 ps
+       and 400 ps around the feedthrough), summing to 1,000 ps.
+     - flat timing with extracted parasitics, outer slices included (not yet
+       run)
+   * - R8
+     - Resynchronizing ``hresetn`` holds the register block in reset for two
+       cycles after the master may start, so a write in the first cycle gets
+       OKAY and is lost.
+     - medium
+     - ``hresetn`` is used directly as the synchronous reset of the hclk
+       domain. The ERROR window after a core reset is specified.
+     - ``ahb_reset`` and ``core_reset`` (access in the first cycle after each
+       reset)
+   * - R9
+     - The kit's only flop with an asynchronous clear has no scan pins, and the
+       scan flops have no reset.
+     - low
+     - The core reset synchronizer stays off the chains, and ``test_mode``
+       holds both resets inactive in shift.
+     - scan shift simulation through every chain (not yet written)
+   * - R10
+     - A 156 um slice and a 10 um strip need 166 um against a 165 um outline.
+     - low
+     - An 8.1 um strip, and the outline derived from area (now 349.5 x
+       174.4 um).
+     - floorplan check in CI
+   * - R11
+     - The SRAM clock to output of 218 ps ignores the 10% derate and the slow
+       corner.
+     - low
+     - 240 ps and 55 ps setup are used, and read paths are budgeted at about
+       320 ps.
+     - slow-corner timing of the placed slice and top (not yet run)
+   * - R12
+     - Outer feedthrough pins beside the macros have no cell site nearby, so
+       the first buffer stands about 20 um in.
+     - low
+     - The first repeater stands at the first free site, and that wire counts
+       in the feedthrough budget. With the corridors in the ends that the
+       compressed column leaves free, it is at most about 9.4 um in.
+     - bus-plan check on the routed slice (not yet built), flat timing (not
+       yet run)
+   * - S1
+     - The last beat of a line ends two rows and a tail while the staging
+       register still holds a row, so the packer owes two compressed-buffer
+       rows in one cycle and loses one.
+     - high
+     - A row write queue of depth 4 between staging and the buffer, drained
+       one row per cycle. Egress reads a line only after all its rows are
+       written.
+     - ``sizes``
+   * - S2
+     - When one slot frees at a time and both ports wait, port A wins every
+       time and port B starves.
+     - medium
+     - The port not served last wins.
+     - ``order``
+   * - S3
+     - The compressed format was not defined byte for byte, nor whether the
+       96-byte limit counts the codes, so neither the model nor the testbench
+       could check an output.
+     - high
+     - A byte-exact format in the interface specification. The 12 code bytes
+       count in the size and in the limit.
+     - ``sizes`` and the reference model's cases
+   * - S4
+     - A lone ``hresetn`` during a crossing lets the hclk side change the
+       address or data while the core samples them, so a corrupt configuration
+       is written.
+     - high
+     - Hold registers without reset that change only while the handshake is
+       idle, and no new request until the acknowledge is idle.
+     - ``ahb_reset``
+   * - S5
+     - After a lone reset, a register copy on one side and the core's copy can
+       disagree.
+     - medium
+     - The only copy is in the core domain. A core reset restores the
+       defaults and ``hresetn`` changes none.
+     - ``core_reset``, ``ahb_reset``
+   * - S6
+     - With data banks chosen by set bits, a power-of-two stride of words puts
+       every update in one bank.
+     - medium
+     - Way *w* of set *s* is stored in bank *w* ^ *f(s)*, where *f(s)* XORs
+       the four 2-bit fields of *s*.
+     - ``metadata`` (strided stream)
+   * - P1
+     - A request rises one ``hclk`` cycle before a one-cycle ``hresetn``. The
+       core still acknowledges it, but the acknowledge shows on the hclk side
+       one edge after the release. A design that raises a new request at that
+       first edge, or resets its acknowledge synchronizer, lets the old
+       acknowledge complete the new transfer with stale read data while the
+       hold registers change under the core.
+     - medium
+     - The acknowledge synchronizer is not reset by ``hresetn``, and no
+       request is raised at the first ``hclk`` edge after the release. A
+       transfer in the first cycle after the release raises its request one
+       edge after its address phase, which meets this.
+     - ``ahb_reset`` with a one-cycle ``hresetn`` in the first cycle of a
+       crossing (case not yet written)
+   * - P2
+     - A ``CTRL`` write that clears ``COMPRESS_EN`` reaches the core after a
+       line's first L2 beat is accepted but before the slice takes its first
+       beat. A slice pin driven straight from ``CTRL`` then sends the line raw,
+       which the interface specification does not allow.
+     - low
+     - The dispatcher delays ``COMPRESS_EN`` by the fixed number of cycles
+       from acceptance to the slice's capture of the first beat.
+     - ``registers`` with a ``COMPRESS_EN`` write in that window (case not yet
+       written)
+   * - P3
+     - With up to three row writes and the read after the last of them, a line
+       takes 16 cycles at SLICE_WORDS = 8. At 4 the dispatcher and gather add
+       six, giving 22 against 19, so removing one stage is not enough.
+     - medium
+     - SLICE_WORDS stays 8 and 4 is not used. Three cycles of margin remain at
+       8.
+     - ``latency`` at all four slice positions
+   * - P4
+     - The top needs about 15,000 flops (egress buffers 4,272, address queues
+       3,444, dirty and pseudo-LRU bits 1,792, port and bus registers). The
+       planned 16,000 cells cannot hold them, and 6,100 um² of cells with the
+       4,213 um² of macros would fill a 70 x 166 um column to about 89%.
+     - medium
+     - The top is estimated at 24,000 cells and 6,100 um², the column is
+       derived from area at 56% (106 um), and the outline follows. The 31 core
+       chains hold 15,872 flops.
+     - first synthesis (not yet run), floorplan check in CI
+   * - P5
+     - Corridor bands of 33 um (pins on alternate M6 tracks) overlap the
+       compressed column, where the raw buffer's nets must cross on M6. The
+       feedthroughs and those nets then need about 90% of the M6 tracks there
+       before any strap.
+     - low
+     - The corridors lie in the 27.16 um ends that the compressed column leaves
+       free, with pins on adjacent tracks (up to 63% of them). M6 straps stay
+       outside the bands.
+     - slice routing and the bus-plan check on the routed slice (not yet
+       built)
+
+Runs that do not exist yet: flat timing across both levels, the bus-plan check
+on the routed slice, the scan shift simulation, slow-corner timing of the
+placed levels, the first synthesis, a gate-level run from random memory
+contents, and the cases named for P1 and P2. Until they run, the rows that they
+cover are open.
+
+Review of the plan changes
+--------------------------
+
+The plan was changed after the rows above. The top and slice sizes, the
+latency budget, the slice pipeline, the row write queue, port fairness, the
+bank mapping and controller of the metadata cache, the register crossing, the
+order queue, the L2 path into the column registers and the corridor bands were
+then reviewed again against the requirements, the plan, the interface
+specification and the RTL. Where a case could be run, it was simulated on the
+RTL with Verilator, using the project's testbench or a short directed bench of
+the reviewed unit. The rows below are the faults that were shown. Severity
+follows the scale given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A request to the core rises at 81 ns and ``hresetn`` is low at the
+       83 ns edge only. The core acknowledges from 83.8 to 85.8 ns, but the
+       hclk side sampled 0 at 83 ns, so a CTRL read whose address phase is in
+       the first cycle after the release raises its request at 87 ns. The old
+       acknowledge, seen at 89 ns, completes it with OKAY and the value of
+       ``LINES`` (0x00000005 instead of 0x000000F1). This happened at every
+       core clock phase tried (0.1 to 0.9 ns), so the reasoning of P1 does not
+       hold: the acknowledge is still sampled at the edge after the reset.
+     - high
+     - Fixed. The request flop is no longer reset by ``hresetn``, so every
+       request runs all four phases, and only a core reset, which also clears
+       the acknowledge, drops it early. A new request starts only when the
+       request and the synchronized acknowledge are both 0. The directed
+       case now gives no wrong read at core clock phases of 0.1 to 0.9 ns.
+     - ``ahb_reset`` with a one-cycle ``hresetn`` one edge after a request
+       rises, then a read of another register (not written yet)
+   * - C2
+     - The slice outline of 1,007 sites by 616 rows rests on the 3,000 um²
+       estimate. The first synthesis has 22,260 cells and 3,200 um² once its
+       4,020 flops are scan flops, so the floorplan run reports 58.35% of the
+       9,015 um² core against 56%, outside the floorplan check's window of
+       0.5 points. Placement then reaches 61.6%.
+     - medium
+     - Derive the outline again from the synthesized area with scan flops
+       before RTL freeze. Together with C3 a 2:1 outline gives a slice of
+       about 55.2 x 170.8 um.
+     - floorplan check in CI, which fails on the current outline
+   * - C3
+     - A synthesis of the top with the slice's settings and the slices as
+       black boxes gives 37,519 cells, 11,764 flops and 6,900 um² with scan
+       flops, against the plan's 24,000 cells, 15,000 flops and 6,100 um².
+       The plan counts 3,444 flops of per-slice address queues that the RTL
+       does not have (the dispatch-order queue of 22 entries carries the
+       address) and about 16,000 too few other cells. A 106 um column is then
+       60% full.
+     - low
+     - Replace the estimates with the top's first synthesis and derive the
+       column and outline again, about 111 um and 357.7 x 178.8 um with the
+       slice of C2. The size check's bar of 1.5 x 32,000 cells still holds.
+     - first synthesis of the top (not yet run by the flow), floorplan check
+   * - C4
+     - The latency run reports ``FIGURE latency_cycles 15``. An idle line whose
+       last group completes three compressed-buffer rows (groups of 10, 10, 10
+       and 35 bytes, or 3, 3, 25 and 35) takes 16 cycles at each of the four
+       slice positions. The run never sends such a line, so its figure is not
+       the largest uncontended latency.
+     - low
+     - Add lines with these group sizes to the latency run at every slice
+       position. The limit of 19 is still met.
+     - ``latency`` (to be extended)
+   * - C5
+     - The slice pipeline table loads the egress register at edge 9, and the
+       latency table gives the dispatcher 3 cycles and the slice 9. In the RTL
+       slice beat 3 is in the column register two edges after the last L2
+       beat, and the egress register is loaded at slice edge 10, because the
+       residuals wait one stage for the chooser maps before the codes are
+       formed. The total of 16 is right.
+     - low
+     - Correct both tables to the RTL.
+     - ``latency`` with the lines of C4
+   * - C6
+     - A sequential stream of hits runs at 969 lines per 1,000 cycles, not at
+       the full rate that the plan states. Every 32 lines the first update of
+       a new word reads its bank row, and the next update finds the bank's
+       two-entry queue full for one cycle. All 91 lost cycles in a window of
+       3,000 were such stalls, which leaves 19 lines of margin to 950.
+     - low
+     - None in the RTL, because 969 meets the 950 of the requirements. The
+       plan now states the rate of a sequential stream as about 31 lines in
+       32 cycles.
+     - ``workload`` (``FIGURE lines_per_kcycle 969``)
+   * - C7
+     - The plan draws the metadata macros as one block of 50.2 x 84 um, three
+       16.72 um columns side by side. Every signal pin of
+       ``fakeram_256x64`` and ``fakeram_256x128`` is on M4 at one edge, so at
+       least one column faces its neighbor with no pin-access channel.
+     - low
+     - Turn the two bank columns back to back with their pins outward, and
+       leave a pin-access channel and halos beside the tag array, as the top
+       floorplan script already does. Correct the block size in the plan.
+     - top floorplan and routing (not yet run)
+
+The other changes held in the cases that were worked. An idle line takes at
+most 16 cycles at every slice position, against 19. At SLICE_WORDS = 4 the
+second L2 beat's four slice beats leave four cycles later and the gather needs
+two more cycles, so 22 cycles is right. In the row write queue, a last group
+that completes three rows can meet at most one row still waiting, so four
+entries suffice, and the queue's assertion stayed silent in three seeds of the
+``sizes`` run. The ``order`` and ``random`` runs passed the testbench's
+fairness check. The ways of one set lie in four banks under the new mapping,
+the pseudo-LRU bits follow the interface specification, a write-back precedes
+its read with one read outstanding, and the ``metadata``, ``random`` and
+``core_reset`` runs passed in three seeds. At most 21 lines are in flight
+(the stall starts at 20, and two more first beats can be accepted), against 23
+places in the order queue and its head. The slice takes the delayed
+``cfg_compress_en`` at the edge at which it captures slice beat 0, so each line
+uses the value at its acceptance. The 349.5 x 174.4 um outline, its pin counts
+against the tracks and the budgets along the outer buses (1,000 ps each) add
+up. The timing of the L2 inputs into the column registers, IR drop and routing
+of the corridor bands were not run, so those parts of the changes are
+unchecked.
