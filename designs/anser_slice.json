@@ -44,6 +44,8 @@
       "rtl/common/anser_rf_128x64.sv",
       "rtl/common/anser_rf_64x64.sv",
       "rtl/common/anser_sync.sv",
+      "sim/macros/fakeram_256x128.sv",
+      "sim/macros/fakeram_256x64.sv",
       "rtl/top/anser_clock_reset.sv",
       "rtl/top/anser_collector.sv",
       "rtl/top/anser_dispatcher.sv",

@@ -45,10 +45,13 @@ module anser_scoreboard
     logic [40:0] addr;
     line_t       line;
     bit          compress_en;
+    bit          either;
+    int          window;
     longint      first_edge;
     longint      last_edge;
     bit          complete;
     result_t     result;
+    result_t     other_result;
   } entry_t;
 
   // lines in the order in which they must leave
@@ -57,8 +60,25 @@ module anser_scoreboard
   bit second_beat [2] = '{1'b0, 1'b0};
   int open_id [2] = '{0, 0};
 
-  // COMPRESS_EN as the block uses it for new lines
+  // COMPRESS_EN as the block uses it for new lines. While a CTRL write that changes it
+  // crosses, a new line may take either value, but once one line has taken the new value
+  // every later line must too.
   bit compress_en = 1'b1;
+  bit window_open = 1'b0;
+  int window_id = 0;
+  int switched_window = -1;
+  int unsigned window_lines = 0;
+  int unsigned window_switches = 0;
+
+  function automatic void open_compress_window();
+    window_open = 1'b1;
+    window_id++;
+  endfunction
+
+  function automatic void close_compress_window(bit value);
+    window_open = 1'b0;
+    compress_en = value;
+  endfunction
 
   md_cache_model model = new();
   md_request_t script[$];
@@ -157,10 +177,13 @@ module anser_scoreboard
       entry.line = '0;
       entry.line[511:0] = data;
       entry.compress_en = compress_en;
+      entry.either = window_open;
+      entry.window = window_id;
       entry.first_edge = edge_count;
       entry.last_edge = 0;
       entry.complete = 1'b0;
       entry.result = '0;
+      entry.other_result = '0;
       order.push_back(entry);
       open_id[port] = entry.id;
       second_beat[port] = 1'b1;
@@ -174,6 +197,7 @@ module anser_scoreboard
         order[index].last_edge = edge_count;
         order[index].complete = 1'b1;
         order[index].result = compress_line(order[index].line, order[index].compress_en);
+        if (order[index].either) order[index].other_result = compress_line(order[index].line, !order[index].compress_en);
       end
       second_beat[port] = 1'b0;
       if (!last) l2_error[port] = 1'b1;
@@ -195,6 +219,20 @@ module anser_scoreboard
     result_t expected;
     int beats;
     logic [511:0] expected_data;
+    // settle which COMPRESS_EN a line from a write window took
+    if (fabric_beat == 0 && order[0].either && order[0].complete) begin
+      result_t other;
+      other = order[0].other_result;
+      window_lines++;
+      if (other != order[0].result && fab_raw === other.raw && fab_bytes === other.fab_bytes
+          && fab_data === other.data[511:0]) begin
+        order[0].result = other;
+        if (switched_window != order[0].window) window_switches++;
+        switched_window = order[0].window;
+      end else if (other != order[0].result && switched_window == order[0].window) begin
+        fail($sformatf("line %h took the old COMPRESS_EN after an earlier line took the new one", order[0].addr));
+      end
+    end
     head = order[0];
     expected = head.result;
     if (!head.complete) begin

@@ -253,8 +253,46 @@ module anser_tb;
       end
     end
     if (case_count == 0) fail("no cases read from tests/cases");
+    check_examples();
     progress($sformatf("bench model matches %0d reference cases", case_count));
   endtask
+
+  // Worked examples of the compressed format, with their output bytes derived by hand
+  function automatic line_t equal_words_line();
+    line_t line;
+    for (int i = 0; i < 32; i++) line[32*i +: 32] = 32'h3F80_0000;
+    return line;
+  endfunction
+
+  function automatic line_t ramp_line();
+    line_t line;
+    for (int i = 0; i < 32; i++) line[32*i +: 32] = 32'h4000_0000 + 32'h100 * 32'(i);
+    return line;
+  endfunction
+
+  function automatic void check_example(string name, line_t line, logic [7:0] expected[]);
+    result_t result;
+    result = compress_line(line, 1'b1);
+    if (result.fab_bytes !== 8'(expected.size()) || result.size !== 2'd0 || result.raw !== 1'b0) begin
+      fail($sformatf("%s example packs to %0d bytes, expected %0d", name, result.fab_bytes, expected.size()));
+    end
+    for (int j = 0; j < 128; j++) begin
+      if (result.data[8*j +: 8] !== ((j < expected.size()) ? expected[j] : 8'h00)) begin
+        fail($sformatf("%s example byte %0d is %h", name, j, result.data[8*j +: 8]));
+      end
+    end
+  endfunction
+
+  function automatic void check_examples();
+    logic [7:0] equal_bytes[] = '{8'h20, 8'h49, 8'h92, 8'h00, 8'h00, 8'h80, 8'h3F, 8'h24, 8'h49, 8'h92, 8'h24, 8'h49,
+                                  8'h92, 8'h24, 8'h49, 8'h92};
+
+    // ramp: codes 0, 2, 2, 2 under last value, then stride with code 4 from word 4 on
+    logic [7:0] ramp_bytes[] = '{8'h90, 8'h44, 8'h92, 8'h00, 8'h00, 8'h00, 8'h40, 8'h00, 8'h01, 8'h00, 8'h03, 8'h00,
+                                 8'h01, 8'h24, 8'h49, 8'h92, 8'h24, 8'h49, 8'h92, 8'h24, 8'h49, 8'h92};
+    check_example("equal-word", equal_words_line(), equal_bytes);
+    check_example("ramp", ramp_line(), ramp_bytes);
+  endfunction
 
   // traffic helpers
   task automatic send(int port, logic [40:0] addr, line_t line, int gap_before = -1, int gap_between = -1,
@@ -317,6 +355,29 @@ module anser_tb;
     endcase
   endfunction
 
+  // Line whose words mostly repeat the last step (stride wins) or repeat the word (last value
+  // wins), so that the chooser counter walks through all its values at every word position
+  function automatic line_t chooser_line();
+    line_t line;
+    result_t result;
+    logic [31:0] word;
+    logic [31:0] delta;
+    int pick;
+    do begin
+      word = {2'b01, 30'($urandom())};
+      delta = 32'($urandom_range(4095, 1));
+      for (int i = 0; i < 32; i++) begin
+        pick = int'($urandom_range(7, 0));
+        if (pick == 5) delta = '0;
+        else if (pick >= 6) delta = 32'($urandom_range(4095, 1));
+        word = word + delta;
+        line[32*i +: 32] = word;
+      end
+      result = compress_line(line, 1'b1);
+    end while (result.raw);
+    return line;
+  endfunction
+
   // Line of the given code, 0 to 3
   function automatic line_t exact_code_line(int code);
     line_t line;
@@ -366,9 +427,10 @@ module anser_tb;
   endtask
 
   task automatic set_ctrl(logic [31:0] value);
+    if (value[0] != scoreboard.compress_en) scoreboard.open_compress_window();
     reg_write(REG_CTRL, value);
     ctrl_value = value & 32'hF1;
-    scoreboard.compress_en = value[0];
+    scoreboard.close_compress_window(value[0]);
   endtask
 
   task automatic wait_status_clear(logic [31:0] mask, int limit = 4000);
@@ -479,6 +541,57 @@ module anser_tb;
     hresetn = 1'b1;
   endtask
 
+  // Core reset pulse in its own process, so that a run can poll the AHB port meanwhile.
+  // Runs use these processes instead of fork/join, which Verilator 5.046 miscompiles
+  // once it splits a large initial block into several C++ functions.
+  bit core_pulse_request = 1'b0;
+  int core_pulse_delay = 0;
+  real core_pulse_offset = 0.0;
+  real core_pulse_width = 10.0;
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
+  realtime core_second_edge_time = 0.0;
+
+  initial begin : core_pulser
+    forever begin
+      wait (core_pulse_request);
+      cycles(core_pulse_delay);
+      #(core_pulse_offset);
+      core_fall_time = $realtime;
+      core_rst_n = 1'b0;
+      #(core_pulse_width);
+      core_rst_n = 1'b1;
+      core_rise_time = $realtime;
+      @(posedge core_clk);
+      @(posedge core_clk);
+      core_second_edge_time = $realtime;
+      core_pulse_request = 1'b0;
+    end
+  end
+
+  task automatic start_core_pulse(int delay, real offset, real width);
+    core_pulse_delay = delay;
+    core_pulse_offset = offset;
+    core_pulse_width = width;
+    core_pulse_request = 1'b1;
+  endtask
+
+  // hresetn pulse a number of hclk edges after the start
+  bit ahb_pulse_request = 1'b0;
+  int ahb_pulse_delay = 0;
+  int ahb_pulse_width = 3;
+
+  initial begin : ahb_pulser
+    forever begin
+      wait (ahb_pulse_request);
+      @(posedge hclk);
+      repeat (ahb_pulse_delay) @(posedge hclk);
+      #0.1;
+      ahb_reset_pulse(ahb_pulse_width);
+      ahb_pulse_request = 1'b0;
+    end
+  end
+
   // Lines from both ports, alternating
   task automatic send_many(int count, logic [40:0] base, int stride, int kind);
     for (int i = 0; i < count; i++) begin
@@ -579,11 +692,17 @@ module anser_tb;
 
   task automatic test_sizes();
     int sizes [6][2] = '{'{60, 64}, '{65, 70}, '{90, 96}, '{97, 100}, '{120, 140}, '{12, 24}};
-    int group_sets [5][4] = '{'{8, 8, 8, 32}, '{32, 8, 8, 8}, '{10, 10, 10, 35}, '{3, 3, 25, 35}, '{11, 11, 8, 35}};
+    int group_sets [7][4] = '{'{8, 8, 8, 32}, '{32, 8, 8, 8}, '{10, 10, 10, 35}, '{3, 3, 25, 35}, '{11, 11, 8, 35},
+                              '{30, 35, 3, 3}, '{28, 35, 35, 3}};
     int range;
     int groups [4];
     bit found;
     line_t line;
+
+    progress("worked format examples through the block");
+    send(0, 41'h1F00, equal_words_line());
+    send(1, 41'h1F01, ramp_line());
+    wait_quiet();
 
     progress("reference cases through the block");
     for (int round = 0; round < 2; round++) begin
@@ -605,13 +724,14 @@ module anser_tb;
     wait_quiet();
     sink.burst_percent = 0;
 
+    // Groups that end two or three buffer rows in one cycle, in the middle and at the end of a line
     progress("row write queue, one slice at a time");
-    for (int slice = 0; slice < 4; slice += 3) begin
+    for (int slice = 0; slice < 4; slice++) begin
       set_ctrl(32'h1 | (32'h10 << slice));
       for (int round = 0; round < 2; round++) begin
         sink.ready_percent = (round == 0) ? 100 : 60;
         for (int i = 0; i < 20; i++) begin
-          for (int g = 0; g < 4; g++) groups[g] = group_sets[(i < 10) ? (i % 2) : 2 + (i % 3)][g];
+          for (int g = 0; g < 4; g++) groups[g] = group_sets[(i < 10) ? (i % 2) : 2 + (i % 5)][g];
           line = grouped_line(groups, found);
           if (!found) fail($sformatf("no line packs to groups %0d %0d %0d %0d", groups[0], groups[1], groups[2], groups[3]));
           send(0, 41'h4000 + 41'(i), line, 0, 0);
@@ -621,6 +741,14 @@ module anser_tb;
     end
     set_ctrl(CTRL_RESET);
     sink.ready_percent = 100;
+
+    progress("chooser walks, one slice at a time");
+    for (int slice = 0; slice < 4; slice++) begin
+      set_ctrl(32'h1 | (32'h10 << slice));
+      for (int i = 0; i < 200; i++) send(i % 2, 41'h4800 + 41'(i), chooser_line());
+      wait_quiet();
+    end
+    set_ctrl(CTRL_RESET);
 
     progress($sformatf("size codes sent: %0d, %0d, %0d, %0d", scoreboard.code_count[0], scoreboard.code_count[1],
                        scoreboard.code_count[2], scoreboard.code_count[3]));
@@ -697,7 +825,52 @@ module anser_tb;
     wait_quiet();
     progress($sformatf("%0d lines taken while the other port waited", scoreboard.contested - contested_before));
     if (scoreboard.contested - contested_before < 50) fail("ports were not saturated");
+
+    // Both ports stay busy while slices, fabric or port A's second beats limit the rate
+    progress("fairness with few slices, fabric stalls and gapped port A beats");
+    for (int setup = 0; setup < 4; setup++) begin
+      contested_before = scoreboard.contested;
+      set_ctrl((setup == 0) ? 32'h11 : (setup == 1) ? 32'h91 : CTRL_RESET);
+      sink.ready_percent = (setup == 2) ? 40 : 100;
+      port_a.beat_gap_percent = (setup == 3) ? 60 : 0;
+      for (int i = 0; i < 120; i++) send(i % 2, 41'h8200 + 41'(i), random_line());
+      wait_quiet();
+      progress($sformatf("setup %0d: %0d lines taken while the other port waited", setup,
+                         scoreboard.contested - contested_before));
+      if (scoreboard.contested - contested_before < 10) fail("ports were not saturated");
+    end
+    set_ctrl(CTRL_RESET);
+    sink.ready_percent = 100;
+    port_a.beat_gap_percent = 0;
     final_checks();
+  endtask
+
+  // Line that leaves in one fabric beat
+  function automatic line_t one_beat_line();
+    line_t line;
+    result_t result;
+    do begin
+      line = small_line();
+      result = compress_line(line, 1'b1);
+    end while (result.fab_bytes > 64);
+    return line;
+  endfunction
+
+  // Lines cycling over metadata words that are all resident, and their rate
+  task automatic hit_stream_rate(bit [35:0] words[$], output int rate);
+    int unsigned start_lines;
+    int unsigned start_misses;
+    longint span;
+    md_command(1'b0, 1'b1);
+    foreach (words[j]) send(j % 2, {words[j], 5'(j)}, small_line());
+    wait_quiet();
+    start_lines = scoreboard.lines_sent;
+    start_misses = scoreboard.model.misses;
+    for (int j = 0; j < 512; j++) send(j % 2, {words[j % words.size()], 5'(j * 5)}, one_beat_line());
+    wait_quiet();
+    if (scoreboard.model.misses != start_misses) fail("metadata misses in a hit stream");
+    span = scoreboard.completion_edge[start_lines + 512] - scoreboard.completion_edge[start_lines + 1] + 1;
+    rate = int'(longint'(511) * 1000 / span);
   endtask
 
   task automatic test_metadata();
@@ -709,10 +882,9 @@ module anser_tb;
     bit [35:0] addr;
     int op;
     int entries;
-    int strides [2] = '{1, 4};
+    bit [35:0] words[$];
+    int worst_rate;
     int unsigned start_lines;
-    int unsigned start_misses;
-    longint span;
     int rate;
     string path;
 
@@ -776,27 +948,64 @@ module anser_tb;
     wait_quiet();
     md_memory.ready_percent = 100;
 
-    progress("strided hit streams");
+    progress("power-of-two strided hit streams");
     md_memory.latency_min = 3;
     md_memory.latency_max = 3;
-    foreach (strides[s]) begin
-      md_command(1'b0, 1'b1);
-      for (int j = 0; j < 256; j++) send(j % 2, {36'h100 + 36'(j * strides[s]), 5'(j)}, small_line());
-      wait_quiet();
-      start_lines = scoreboard.lines_sent;
-      start_misses = scoreboard.model.misses;
-      for (int j = 0; j < 512; j++) begin
-        int offset;
-        offset = (j % 256) * strides[s];
-        send(j % 2, {36'h100 + 36'(offset), 5'(j * 5)}, small_line());
-      end
-      wait_quiet();
-      if (scoreboard.model.misses != start_misses) fail("metadata misses in the strided hit stream");
-      span = scoreboard.completion_edge[start_lines + 512] - scoreboard.completion_edge[start_lines + 1] + 1;
-      rate = int'(longint'(511) * 1000 / span);
-      progress($sformatf("strided lines_per_kcycle %0d at a %0d KB stride", rate, 4 * strides[s]));
-      if (rate < 500) fail($sformatf("strided hit rate %0d per 1000 cycles, below 500", rate));
+    worst_rate = 1000;
+    for (int shift = 0; shift <= 8; shift++) begin
+      int count;
+
+      // take no more words than the sets that the stride reaches can hold
+      count = (shift <= 4) ? 64 : 1024 >> shift;
+      words.delete();
+      for (int j = 0; j < count; j++) words.push_back(36'h100 + 36'(j << shift));
+      hit_stream_rate(words, rate);
+      progress($sformatf("strided lines_per_kcycle %0d at a stride of %0d words (%0d KB)", rate, 1 << shift,
+                         4 << shift));
+      if (rate < 950) fail($sformatf("hit rate %0d per 1000 cycles at a stride of %0d words, below 950", rate,
+                                     1 << shift));
+      if (rate < worst_rate) worst_rate = rate;
     end
+    $display("FIGURE strided_lines_per_kcycle %0d", worst_rate);
+
+    // After an invalidate every word below fills way 0, and all their sets hash to 0, so
+    // every update goes to bank 0: the stated worst case of one update every two cycles.
+    progress("hit stream on different words of one bank");
+    words.delete();
+    for (int set_index = 0; set_index < 256 && words.size() < 16; set_index++) begin
+      logic [7:0] set_bits;
+      set_bits = 8'(set_index);
+      if ((set_bits[1:0] ^ set_bits[3:2] ^ set_bits[5:4] ^ set_bits[7:6]) == 2'd0) begin
+        words.push_back({28'h3, set_bits});
+      end
+    end
+    hit_stream_rate(words, rate);
+    progress($sformatf("one-bank lines_per_kcycle %0d", rate));
+    $display("FIGURE one_bank_lines_per_kcycle %0d", rate);
+    if (rate < 500) fail($sformatf("one-bank hit rate %0d per 1000 cycles, below 500", rate));
+    // Eight tags per set fill the four ways and then evict ways 0, 2, 1 and 3, so that
+    // every pseudo-LRU bit of every set picks a victim at both of its values.
+    progress("pseudo-LRU victims in every set");
+    md_command(1'b0, 1'b1);
+    md_memory.latency_min = 1;
+    md_memory.latency_max = 4;
+    for (int set_index = 0; set_index < 256; set_index++) begin
+      for (int tag = 0; tag < 8; tag++) begin
+        send(tag % 2, {28'h40 + 28'(tag), 8'(set_index), 5'($urandom())}, one_beat_line());
+      end
+    end
+    wait_quiet();
+
+    // Hits in a set followed at once by a miss in the same set, so that each victim
+    // depends on pseudo-LRU and dirty bits written in the cycles just before
+    progress("hits and misses back to back in every set");
+    for (int set_index = 0; set_index < 256; set_index++) begin
+      int tags [7] = '{4, 5, 8, 6, 9, 7, 10};
+      foreach (tags[k]) send(k % 2, {28'h40 + 28'(tags[k]), 8'(set_index), 5'($urandom())}, one_beat_line());
+    end
+    wait_quiet();
+    progress($sformatf("%0d write-backs so far", scoreboard.model.write_backs));
+    start_lines = scoreboard.lines_sent;
 
     progress("flush while lines flow");
     md_memory.latency_min = 1;
@@ -804,7 +1013,7 @@ module anser_tb;
     scoreboard.model.loose = 1'b1;
     scoreboard.exact_counts = 1'b0;
     for (int i = 0; i < 300; i++) send(i % 2, hot_address(), random_line());
-    while (scoreboard.lines_sent < start_lines + 512 + 100) @(posedge core_clk);
+    while (scoreboard.lines_sent < start_lines + 100) @(posedge core_clk);
     reg_write(REG_CMD, 32'h1);
     wait_status_clear(32'h2);
     wait_quiet();
@@ -883,27 +1092,18 @@ module anser_tb;
     if (!(md_memory.read_pending && sink.mid_line)) fail("no metadata read outstanding with a fabric line half sent");
 
     progress("core reset alone with CORE_READY timing");
-    fork
-      begin
-        cycles(6);
-        #0.23;
-        fall_time = $realtime;
-        core_rst_n = 1'b0;
-        #10.0;
-        core_rst_n = 1'b1;
-        rise_time = $realtime;
-        @(posedge core_clk);
-        @(posedge core_clk);
-        second_edge_time = $realtime;
-      end
-      begin
-        ahb.align();
-        ahb.poll_core_ready(1'b0, 100, seen, found);
-        if (!found) fail("CORE_READY did not fall");
-        else if (seen - fall_time > 10.0) fail($sformatf("CORE_READY read 0 only %0.2f ns after the fall", seen - fall_time));
-        progress($sformatf("CORE_READY read 0 %0.2f ns after the fall", seen - fall_time));
-      end
-    join
+    start_core_pulse(6, 0.23, 10.0);
+    ahb.align();
+    ahb.poll_core_ready(1'b0, 100, seen, found);
+    if (!found) fail("CORE_READY did not fall");
+    else if (seen - core_fall_time > 10.0) begin
+      fail($sformatf("CORE_READY read 0 only %0.2f ns after the fall", seen - core_fall_time));
+    end
+    progress($sformatf("CORE_READY read 0 %0.2f ns after the fall", seen - core_fall_time));
+    wait (!core_pulse_request);
+    fall_time = core_fall_time;
+    rise_time = core_rise_time;
+    second_edge_time = core_second_edge_time;
     sink.stop_mid_line = 1'b0;
     md_memory.latency_min = 1;
     md_memory.latency_max = 10;
@@ -940,35 +1140,45 @@ module anser_tb;
     send_many(300, 41'h30000, 1, 1);
     errors_seen = 0;
     expected_ctrl = CTRL_RESET;
-    fork
-      begin
-        cycles(40);
-        #0.41;
-        core_rst_n = 1'b0;
-        #60.0;
-        core_rst_n = 1'b1;
-      end
-      begin
-        ahb.align();
-        ahb.poll_core_ready(1'b0, 100, seen, found);
-        do begin
-          reg_read(REG_HSTAT, hstat_before);
-          ahb.align();
-          ahb.transfer(1'b1, REG_CTRL, 3'd2, 32'h21, value, error, waits, abandoned);
-          reg_read(REG_HSTAT, hstat_after);
-          if (!hstat_before[0] && !hstat_after[0] && !error) fail("CTRL write answered OKAY while CORE_READY was 0");
-          if (hstat_before[0] && error) fail("CTRL write answered ERROR after CORE_READY read 1");
-          if (error) errors_seen++;
-          else expected_ctrl = 32'h21;
-        end while (!hstat_before[0]);
-      end
-    join
+    start_core_pulse(40, 0.41, 60.0);
+    ahb.align();
+    ahb.poll_core_ready(1'b0, 100, seen, found);
+    do begin
+      reg_read(REG_HSTAT, hstat_before);
+      ahb.align();
+      ahb.transfer(1'b1, REG_CTRL, 3'd2, 32'h21, value, error, waits, abandoned);
+      reg_read(REG_HSTAT, hstat_after);
+      if (!hstat_before[0] && !hstat_after[0] && !error) fail("CTRL write answered OKAY while CORE_READY was 0");
+      if (hstat_before[0] && error) fail("CTRL write answered ERROR after CORE_READY read 1");
+      if (error) errors_seen++;
+      else expected_ctrl = 32'h21;
+    end while (!hstat_before[0]);
+    wait (!core_pulse_request);
     progress($sformatf("%0d core register accesses answered ERROR", errors_seen));
     if (errors_seen == 0) fail("no ERROR seen during the core reset");
     reg_expect(REG_CTRL, expected_ctrl, "CTRL");
     set_ctrl(CTRL_RESET);
     wait_quiet();
     progress($sformatf("first line taken %0d cycles after the release", scoreboard.first_accept_after_release));
+
+    // Move the fall across one CTRL write, from three hclk cycles before its address phase to after its end.
+    // The write either completes before the reset or gets ERROR, and never lands after it.
+    progress("core reset falling during a CTRL write crossing");
+    errors_seen = 0;
+    for (int step = 0; step < 30; step++) begin
+      ahb.align();
+      start_core_pulse(step, 0.23, 10.0);
+      repeat (3) @(posedge hclk);
+      #0.1;
+      ahb.transfer(1'b1, REG_CTRL, 3'd2, 32'h71, value, error, waits, abandoned);
+      if (waits > 12) fail($sformatf("CTRL write met by a core reset had %0d wait states", waits));
+      if (error) errors_seen++;
+      wait (!core_pulse_request);
+      wait_core_init();
+      reg_expect(REG_CTRL, CTRL_RESET, "CTRL after a reset during a write");
+    end
+    progress($sformatf("%0d of 30 writes answered ERROR", errors_seen));
+    if (errors_seen == 0 || errors_seen == 30) fail("core reset sweep did not meet both outcomes");
     final_checks();
   endtask
 
@@ -1018,37 +1228,40 @@ module anser_tb;
     ctrl_value = 32'h51;
     reg_expect(REG_CTRL, 32'h51, "CTRL");
 
+    // A one-cycle pulse ends while the core still acknowledges the abandoned write.
     progress("hresetn in the middle of CTRL write crossings");
     took_effect = 0;
     interrupted = 0;
-    for (int delay = 0; delay < 12; delay++) begin
+    for (int attempt = 0; attempt < 36; attempt++) begin
       old_value = ctrl_value;
       new_value = (old_value == 32'h51) ? 32'hA1 : 32'h51;
       ahb.align();
-      fork
-        ahb.transfer(1'b1, REG_CTRL, 3'd2, new_value, rdata, error, waits, abandoned_write);
-        begin
-          @(posedge hclk);
-          repeat (delay) @(posedge hclk);
-          #0.1;
-          ahb_reset_pulse(3);
-        end
-      join
+      ahb_pulse_delay = attempt % 12;
+      ahb_pulse_width = 3 - attempt / 12;
+      ahb_pulse_request = 1'b1;
+      ahb.transfer(1'b1, REG_CTRL, 3'd2, new_value, rdata, error, waits, abandoned_write);
+      wait (!ahb_pulse_request);
       ahb.transfer(1'b0, REG_CTRL, 3'd2, '0, first, error, waits, abandoned);
       if (error || abandoned) fail("CTRL read in the first cycle after hresetn failed");
       if (waits > 12) fail($sformatf("CTRL read after hresetn had %0d wait states", waits));
       repeat (30) @(posedge hclk);
       reg_read(REG_CTRL, again);
       if (first !== old_value && first !== new_value) begin
-        fail($sformatf("CTRL is %h after hresetn %0d cycles into a write of %h over %h", first, delay, new_value, old_value));
+        fail($sformatf("CTRL is %h after hresetn %0d cycles into a write of %h over %h", first, ahb_pulse_delay,
+                       new_value, old_value));
       end
-      if (again !== first) fail($sformatf("CTRL changed from %h to %h after the crossing settled", first, again));
+      if (again !== first) begin
+        fail($sformatf("CTRL read %h in the first cycle after a %0d-cycle hresetn, %0d cycles into a write of %h over %h, and %h later",
+                       first, ahb_pulse_width, ahb_pulse_delay, new_value, old_value, again));
+      end
       if (first === new_value) took_effect++;
       if (abandoned_write) interrupted++;
       if (!abandoned_write && first !== new_value) fail($sformatf("completed CTRL write of %h lost at hresetn", new_value));
       ctrl_value = again;
     end
-    progress($sformatf("%0d of 12 writes met by hresetn before completing, %0d of 12 took effect", interrupted, took_effect));
+    ahb_pulse_width = 3;
+    progress($sformatf("%0d of 36 writes met by hresetn before completing, %0d of 36 took effect", interrupted,
+                       took_effect));
     if (interrupted == 0) fail("no CTRL write was in flight at hresetn");
 
     reg_read(REG_LINES, lines_after);
@@ -1056,6 +1269,50 @@ module anser_tb;
     set_ctrl(CTRL_RESET);
     sink.ready_percent = 100;
     wait_quiet();
+
+    progress("each core register in the first cycle after hresetn");
+    send(0, 41'hC800, small_line(), -1, -1, 1);
+    wait_quiet();
+    for (int index = 0; index < 12; index++) begin
+      logic [11:0] address;
+      logic [31:0] expected;
+      bit write;
+      case (index)
+        0: begin address = REG_CTRL; write = 1'b0; expected = ctrl_value; end
+        1: begin address = REG_STATUS; write = 1'b0; expected = {22'd0, scoreboard.l2_error[1], scoreboard.l2_error[0], 8'd0}; end
+        2: begin address = REG_CMD; write = 1'b0; expected = '0; end
+        3: begin address = REG_LINES; write = 1'b0; expected = scoreboard.lines_sent; end
+        4: begin address = REG_RAW_LINES; write = 1'b0; expected = scoreboard.raw_sent; end
+        5: begin address = REG_MD_HITS; write = 1'b0; expected = scoreboard.model.hits; end
+        6: begin address = REG_MD_MISSES; write = 1'b0; expected = scoreboard.model.misses; end
+        7: begin address = REG_MD_WBACKS; write = 1'b0; expected = scoreboard.model.write_backs; end
+        8: begin address = REG_CTRL; write = 1'b1; expected = 32'hE1; end
+        9: begin address = REG_STATUS; write = 1'b1; expected = 32'h100; end
+        10: begin address = REG_CMD; write = 1'b1; expected = 32'h1; end
+        default: begin address = REG_CTRL; write = 1'b1; expected = CTRL_RESET; end
+      endcase
+      if (write && address == REG_CMD) scoreboard.model.flush();
+      ahb.align();
+      ahb_reset_pulse(2);
+      ahb.transfer(write, address, 3'd2, expected, rdata, error, waits, abandoned);
+      if (error || abandoned) fail($sformatf("access to %h in the first cycle after hresetn failed", address));
+      if (!write && rdata !== expected) begin
+        fail($sformatf("%h reads %h in the first cycle after hresetn, expected %h", address, rdata, expected));
+      end
+      if (write && address == REG_CTRL) begin
+        ctrl_value = expected;
+        scoreboard.compress_en = expected[0];
+        reg_expect(REG_CTRL, expected, "CTRL written after hresetn");
+      end
+      if (write && address == REG_STATUS) begin
+        scoreboard.l2_error[0] = 1'b0;
+        reg_expect(REG_STATUS, 32'h0, "STATUS cleared after hresetn");
+      end
+      if (write && address == REG_CMD) begin
+        wait_status_clear(32'h2);
+        wait_quiet();
+      end
+    end
     final_checks();
   endtask
 
@@ -1163,6 +1420,37 @@ module anser_tb;
     send_many(8, 41'hD200, 1, 0);
     wait_quiet();
 
+    progress("COMPRESS_EN toggled under traffic");
+    for (int i = 0; i < 600; i++) send(i % 2, 41'hD280 + 41'(i % 64), sized_line(int'($urandom_range(90, 20))));
+    for (int toggle = 0; toggle < 40; toggle++) begin
+      set_ctrl((toggle % 2 == 0) ? 32'hF0 : CTRL_RESET);
+      cycles(int'($urandom_range(12, 0)));
+    end
+    set_ctrl(CTRL_RESET);
+    wait_quiet();
+    progress($sformatf("%0d lines accepted during CTRL writes, %0d writes seen to switch", scoreboard.window_lines,
+                       scoreboard.window_switches));
+    if (scoreboard.window_switches < 10) fail("too few COMPRESS_EN switches seen under traffic");
+
+    // No line may be taken once the write that clears both fields has completed, and
+    // lines taken before that switch to raw at one point at most.
+    progress("COMPRESS_EN and SLICE_EN cleared in one write under traffic");
+    for (int round = 0; round < 12; round++) begin
+      int first_beats;
+      for (int i = 0; i < 30; i++) send(i % 2, 41'hD2C0 + 41'(i), sized_line(int'($urandom_range(90, 20))));
+      cycles(int'($urandom_range(40, 4)));
+      set_ctrl(32'h00);
+      first_beats = scoreboard.next_id;
+      cycles(int'($urandom_range(20, 2)));
+      if (scoreboard.next_id != first_beats) fail("a line was taken after a write of SLICE_EN 0 completed");
+
+      // nothing is taken until the next write lands, so its lines all see COMPRESS_EN at 1
+      scoreboard.close_compress_window(1'b1);
+      reg_write(REG_CTRL, CTRL_RESET);
+      ctrl_value = CTRL_RESET;
+    end
+    wait_quiet();
+
     progress("L2 error bits");
     send(0, 41'hD300, small_line(), -1, -1, 1);
     wait_quiet();
@@ -1188,6 +1476,10 @@ module anser_tb;
     reg_write(REG_CMD, 32'h2);
     reg_read(REG_STATUS, value);
     if (!value[1]) fail("CMD_BUSY fell while the metadata port was stalled");
+
+    // Hold the port low until the flush has walked to the dirty sets and waits to send.
+    cycles(1500);
+    if (!md_req_valid || !md_req_write) fail("flush write-back not waiting on the stalled metadata port");
     md_memory.force_low = 1'b0;
     wait_status_clear(32'h2);
     wait_quiet();

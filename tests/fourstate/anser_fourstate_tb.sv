@@ -194,16 +194,26 @@ module anser_fourstate_tb;
 
     // tag clear, then traffic and register accesses
     repeat (300) @(posedge core_clk);
+    // Select the input with $test$plusargs, because Icarus miscompares a string in a case statement.
     if ($value$plusargs("x_input=%s", x_input)) begin
       $display("fourstate: driving %s to X", x_input);
-      case (x_input)
-        "l2a_valid": l2a_valid = 1'bx;
-        "fab_ready": fab_ready = 1'bx;
-        "md_req_ready": md_req_ready = 1'bx;
-        "ahb_htrans": ahb_htrans = 2'bxx;
-        default: $display("ERROR unknown input %s", x_input);
-      endcase
+      if ($test$plusargs("x_input=l2a_valid")) l2a_valid = 1'bx;
+      else if ($test$plusargs("x_input=fab_ready")) fab_ready = 1'bx;
+      else if ($test$plusargs("x_input=md_req_ready")) md_req_ready = 1'bx;
+      else if ($test$plusargs("x_input=ahb_htrans")) ahb_htrans = 2'bxx;
+      else begin
+        $display("ERROR unknown input %s", x_input);
+        $display("FOURSTATE FAIL");
+        $finish;
+      end
       repeat (20) @(posedge core_clk);
+    end
+
+    // stop once an unknown has reached a control output, before traffic hangs on it
+    if (unknown_cycles != 0) begin
+      $display("fourstate: %0d cycles checked, %0d with an unknown control output", checked_cycles, unknown_cycles);
+      $display("FOURSTATE FAIL");
+      $finish;
     end
     $display("fourstate: traffic");
     fork
