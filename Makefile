@@ -1,10 +1,146 @@
 # Anser-CMP build
 
-.PHONY: ci lint
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := slice
 
-lint:
-	verilator --lint-only -Wno-UNUSEDPARAM rtl/common/anser_pkg.sv rtl/common/anser_rf_128x64.sv sim/macros/fakeregfile_128x64.sv --top-module anser_rf_128x64
+BUILD := build
+THREADS ?= 4
+export THREADS
+STAGE_TIMEOUT ?= 3600
+OPENROAD := timeout $(STAGE_TIMEOUT) openroad -exit -no_init -threads $(THREADS)
+YOSYS := yosys
 
-ci: lint
-	@test -f signoff/anser_slice.toml || { echo "ci: signoff/anser_slice.toml is not written yet"; exit 1; }
-	signoff run signoff/anser_slice.toml --only lock,design,bench --out build/signoff/ci_slice
+COMMON_RTL := rtl/common/anser_pkg.sv $(filter-out rtl/common/anser_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+
+# Rewrite $@ from the hashes of the given files, and touch it only when they
+# change, so that stages rerun on content and never on file dates
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run a stage into its log, and record its run time
+define run_stage
+	@mkdir -p $(dir $@)logs
+	@echo "running $(1), log in $(dir $@)logs/$(1).log"
+	@start=$$(date +%s); \
+	if ! $(2) > $(dir $@)logs/$(1).log 2>&1; then tail -n 30 $(dir $@)logs/$(1).log; exit 1; fi; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(dir $@)logs/$(1).time
+endef
+
+.PHONY: FORCE
+FORCE:
+
+#
+# Slice partition
+#
+
+SLICE := $(BUILD)/anser_slice
+SLICE_SETUP := flow/anser_slice/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl
+SLICE_SDC := constraints/anser_slice.sdc constraints/anser_slice_shift.sdc
+SLICE_CORNERS := slow fast typical
+SLICE_VIEWS := $(SLICE)/views/anser_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/views/anser_slice_$(corner).lib)
+
+.PHONY: slice slice-synth slice-floorplan slice-global slice-place slice-views slice-clock slice-picture slice-report check-floorplan ci-slice-place clean-slice
+
+slice: slice-clock slice-views
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-global: $(SLICE)/global.odb
+slice-place: $(SLICE)/place.odb
+slice-views: $(SLICE_VIEWS)
+slice-clock: $(SLICE)/clock.odb
+slice-picture: runs/anser_slice_place.png
+
+$(SLICE)/synth.key: FORCE
+	$(call content_key,$(SLICE_RTL) flow/synth/synth.tcl $(SLICE_SETUP))
+
+$(SLICE)/synth.v: $(SLICE)/synth.key
+	$(call run_stage,synth,BLOCK_SETUP=flow/anser_slice/setup.tcl SYNTH_SOURCES="$(SLICE_RTL)" SYNTH_NETLIST=$@ $(YOSYS) -c flow/synth/synth.tcl)
+
+$(SLICE)/floorplan.key: $(SLICE)/synth.v FORCE
+	$(call content_key,$(SLICE)/synth.key flow/anser_slice/floorplan.tcl flow/lib/pins.tcl $(SLICE_SETUP))
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.key
+	$(call run_stage,floorplan,$(OPENROAD) flow/anser_slice/floorplan.tcl)
+
+$(SLICE)/global.key: $(SLICE)/floorplan.odb FORCE
+	$(call content_key,$(SLICE)/floorplan.key flow/anser_slice/global.tcl flow/lib/scan.tcl flow/lib/report.tcl $(SLICE_SDC) $(SLICE_SETUP))
+
+$(SLICE)/global.odb: $(SLICE)/global.key
+	$(call run_stage,global,$(OPENROAD) flow/anser_slice/global.tcl)
+
+$(SLICE)/place.key: $(SLICE)/global.odb FORCE
+	$(call content_key,$(SLICE)/global.key flow/anser_slice/place.tcl flow/lib/report.tcl $(SLICE_SETUP))
+
+$(SLICE)/place.odb: $(SLICE)/place.key
+	$(call run_stage,place,$(OPENROAD) flow/anser_slice/place.tcl)
+
+# Views come from the stage named here, one corner a session
+SLICE_VIEW_STAGE ?= clock
+
+$(SLICE)/views.key: $(SLICE)/$(SLICE_VIEW_STAGE).odb FORCE
+	$(call content_key,$(SLICE)/$(SLICE_VIEW_STAGE).key flow/anser_slice/views.tcl $(SLICE_SETUP))
+
+$(SLICE)/views/anser_slice.lef: $(SLICE)/views.key
+	$(call run_stage,views_lef,VIEW=lef VIEW_STAGE=$(SLICE_VIEW_STAGE) $(OPENROAD) flow/anser_slice/views.tcl)
+
+$(SLICE)/views/anser_slice_%.lib: $(SLICE)/views.key
+	$(call run_stage,views_$*,VIEW=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(OPENROAD) flow/anser_slice/views.tcl)
+
+$(SLICE)/clock.key: $(SLICE)/place.odb FORCE
+	$(call content_key,$(SLICE)/place.key flow/anser_slice/clock.tcl flow/lib/report.tcl $(SLICE_SETUP))
+
+$(SLICE)/clock.odb: $(SLICE)/clock.key
+	$(call run_stage,clock,$(OPENROAD) flow/anser_slice/clock.tcl)
+
+runs/anser_slice_place.png: $(SLICE)/place.odb flow/anser_slice/picture.tcl flow/anser_slice/picture.py
+	PICTURE_STAGE=place PICTURE=$@ $(OPENROAD) flow/anser_slice/picture.tcl
+
+slice-report: $(SLICE)/clock.odb
+	@for stage in global place clock; do echo "== $$stage"; cat $(SLICE)/reports/$$stage.metrics; cat $(SLICE)/logs/$$stage.time 2>/dev/null || true; done
+
+check-floorplan: $(SLICE)/place.odb
+	CHECK_DB=$(SLICE)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# CI: the slice through global placement, failing on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro, an
+# unconnected supply or a miss of the floorplan and scan targets
+ci-slice-place: $(SLICE)/global.odb
+	for sdc in $(SLICE_SDC); do \
+	  BLOCK_SETUP=flow/anser_slice/setup.tcl STAGE=global SDC=$$sdc $(OPENROAD) flow/lib/check_stage.tcl | grep -v STA-1111; \
+	done
+	CHECK_DB=$(SLICE)/global.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+clean-slice:
+	rm -rf $(SLICE)
+
+#
+# Top level: rules in flow/anser_top/top.mk
+#
+
+-include flow/anser_top/top.mk
+
+#
+# Sign-off and CI
+#
+
+.PHONY: ci ci-bench ci-early fourstate docs
+
+docs:
+	for file in doc/*.rst runs/*.rst README.md; do \
+	  case $$file in *.rst) echo "docs: $$file"; python3 -m docutils --halt=warning $$file /dev/null;; esac; \
+	done
+
+fourstate:
+	BUILD_DIR=$(BUILD)/tb bash tests/fourstate/run.sh
+
+ci-bench:
+	signoff run signoff/anser_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice
+	signoff run signoff/anser_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
+
+ci: docs ci-bench fourstate ci-slice-place

@@ -16,6 +16,51 @@ sdc = ["constraints/anser_slice.sdc"]
 name = "shift"
 sdc = ["constraints/anser_slice_shift.sdc"]
 
+# port budgets from the plan's slice port budgets: outside delays of the
+# outer position, where a bus crosses three pieces
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ing_*"
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "egr_credit"
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "egr_*"
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "ing_credit"
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # memories
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,47 @@
+# Slice shift constraints
+
+# core clock at the shift rate
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Hold scan on in shift mode.
+set_case_analysis 1 [get_ports scan_en]
+# Hold test mode on in shift mode.
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have a typical view only, so they are derated by 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan chains, routed through the south strip
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+
+# every other port keeps its functional budget
+set_input_delay {*}$outside -max 620 [get_ports {ing_valid ing_data[*] egr_credit}]
+set_output_delay {*}$outside -max 700 [get_ports {ing_credit egr_valid egr_last egr_raw egr_bytes[*] egr_data[*]}]
+set_input_delay {*}$outside -max 350 [get_ports {ftc_ing_valid ftc_ing_data[*] fto_ing_credit}]
+set_input_delay {*}$outside -max 350 [get_ports {fto_egr_valid fto_egr_last fto_egr_raw fto_egr_bytes[*] fto_egr_data[*] ftc_egr_credit}]
+set_output_delay {*}$outside -max 400 [get_ports {fto_ing_valid fto_ing_data[*] ftc_ing_credit}]
+set_output_delay {*}$outside -max 400 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*] fto_egr_credit}]
+set_input_delay {*}$outside -max 400 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 400 [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 500 [get_ports {scan_en test_mode}]

@@ -1,0 +1,140 @@
+# Slice clock tree
+
+source flow/anser_slice/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+set_thread_count $threads
+
+# Load the placement
+load_stage place $timing_corners
+read_flow_constraints
+set_wire_estimates
+apply_dont_use [concat $dont_use_cells [kit_flavour_cells $restricted_flavours]]
+set chip [ord::get_db_block]
+
+# Estimate clock wires on M5, whose resistance is far below the platform's clock default
+set_wire_rc -clock -layer M5
+
+# Take the register files off their clock nets while the tree is built.
+# Left on, the builder puts them on a separate macro tree clocked well ahead
+# of the flops, which costs hold buffers on every macro input.
+set macro_clocks [dict create]
+foreach inst [$chip getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+    dict lappend macro_clocks $inst [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "took the clock pins of [dict size $macro_clocks] macros off the tree"
+
+# Build the tree without dummy loads. The builder picks CKINVDCx5p33 for
+# them and then stops on CTS-0118, finding no physical master for it.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# List the nets of a tree that drive flops
+proc leaf_nets {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Give each macro a clock buffer of its own at the logic edge, level with its
+# clock pins, fed from the net above the nearest leaf of its own net's tree.
+# Hung straight on a leaf, several macros shared one and were clocked 110 ps
+# late. A BUFx12f is needed because the two clock pins load it with 50 fF.
+source $build_dir/floorplan_numbers.tcl
+set dbu [$chip getDbUnitsPerMicron]
+set macro_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+dict for {macro pins} $macro_clocks {
+  set pin_y 0
+  foreach pin $pins {
+    lassign [[lindex $pin 0] getAvgXY] found x y
+    incr pin_y [expr {$y / [llength $pins]}]
+  }
+  set x [expr {round(($logic_edge + 0.5) * $dbu)}]
+
+  # Find the nearest leaf driver
+  set best ""
+  set distance inf
+  foreach leaf [leaf_nets [lindex $pins 0 1]] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set length [expr {abs($driver_x - $x) + abs($driver_y - $pin_y)}]
+      if {$length < $distance} {
+        set distance $length
+        set best $leaf
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf found for [$macro getName]"
+  }
+
+  # Step up to the net that feeds that leaf
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set best [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+
+  # Insert the buffer
+  set name "clkbuf_[string map {. _ [ _ ] _ \\ {}} [$macro getName]]"
+  set buffer [odb::dbInst_create $chip $macro_clock_buffer $name]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $chip ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [lindex $pin 0] connect $net
+  }
+  puts [format "%s: buffer at %.2f %.2f um on %s" [$macro getName] [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}] [$best getName]]
+}
+
+# Time the built tree and refit the port budgets to its mean arrival
+detailed_placement
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# Repair setup, then hold at both corners. The margin covers the few
+# picoseconds that flat timing at the top reads worse than the slice alone.
+# The delay cells are freed for hold repair only. Every register-file input
+# needs about 55 ps of hold, and plain buffers took four or five an input.
+repair_timing -setup -repair_tns 100
+set hold_margin 8
+set delay_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report and save
+estimate_parasitics -placement
+report_clock_skew
+report_stage clock
+save_stage clock

@@ -1,0 +1,227 @@
+# Slice floorplan
+
+source flow/anser_slice/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/pins.tcl
+set_thread_count $threads
+
+# Read the netlist
+read_kit_lefs $flavours $macros
+read_kit_liberty {slow} $flavours $macros
+read_verilog $build_dir/synth.v
+link_design $block
+set db [ord::get_db]
+set chip [ord::get_db_block]
+set dbu [$chip getDbUnitsPerMicron]
+
+# Swap each flop for its scan twin, keeping its name and nets
+set scan_enable [[$chip findBTerm $scan_enable_port] getNet]
+set swapped 0
+foreach inst [$chip getInsts] {
+  if {![regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flop flavour]} continue
+  set twin [$db findMaster [dict get $scan_flop_twins $flop]_ASAP7_75t_$flavour]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $chip $twin $name]
+  dict for {pin net} $nets {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "swapped $swapped flops for scan flops"
+
+# Sum cell and macro areas
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$chip getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Create the outline, rows and tracks. The core takes the whole width and
+# stops one row short of the north and south edges, because a rail on the
+# edge itself loses its vias outside the outline and leaves its row unpowered.
+set slice_width [expr {$slice_sites * $site_width}]
+set slice_height [expr {$slice_rows * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $slice_width $slice_height] \
+  -core_area [list 0 $row_height $slice_width [expr {$slice_height - $row_height}]]
+source $kit_dir/openRoad/make_tracks.tcl
+set core [$chip getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%% at synthesis with scan flops" \
+  $slice_width $slice_height $core_width $core_height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Stack the macros in two columns on the west edge, raw buffer outermost.
+# Each column is centered on the slice height, with its pins turned east.
+# Bottoms are snapped to the macro pin pitch so that every M4 pin lies on a track.
+set column_left $core_left
+foreach master_name [list $raw_macro $compressed_macro] {
+  set column {}
+  foreach inst [$chip getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend column [$inst getName]
+    }
+  }
+  set column [lsort -dictionary $column]
+  set master [$db findMaster $master_name]
+  set macro_width [expr {double([$master getWidth]) / $dbu}]
+  set macro_height [expr {double([$master getHeight]) / $dbu}]
+  set stack_height [expr {[llength $column] * $macro_height}]
+  set bottom [expr {$core_bottom + round(($core_height - $stack_height) / 2 / $macro_pin_pitch) * $macro_pin_pitch}]
+  set index 0
+  foreach name $column {
+    set inst [$chip findInst $name]
+    set y [expr {$bottom + ([llength $column] - 1 - $index) * $macro_height}]
+    $inst setOrient $macro_orientation
+    $inst setLocation [expr {round($column_left * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "placed %s %s at %.3f %.3f" $name $macro_orientation [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    incr index
+  }
+  set column_right [expr {$column_left + $macro_width}]
+  set column_left [expr {$column_right + $macro_channel}]
+}
+set logic_edge [expr {$core_left + ceil(($column_right + [lindex $macro_halo 0] - $core_left) / $site_width - 1e-6) * $site_width}]
+
+# Cut rows around the macros and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the grid: rails on M1 and M2, straps on M5 over the whole slice and
+# on M6 between the corridor bands, supply pins on M6. The bands are left
+# without M6 straps because their pins take most of the M6 tracks there.
+set m6_pitch [dict get $strap_m6 -pitch]
+set m6_first [expr {$corridor_height + 0.5 - $core_bottom}]
+set m6_count [expr {int(($slice_height - 2 * $corridor_height - 1.0 - 2 * [dict get $strap_m6 -width] - [dict get $strap_m6 -spacing]) / $m6_pitch) + 1}]
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 {*}$strap_m5
+add_pdn_stripe -grid core -layer M6 {*}$strap_m6 -offset $m6_first -number_of_straps $m6_count
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the macros' M4 supply bars from the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros \
+  -halo [lrepeat 4 $macro_grid_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+# Drop the pin shapes that pdngen adds where the M1 and M2 rails end on the
+# west and east edges. The top joins the slice on M6 only.
+foreach name {VDD VSS} {
+  foreach bpin [[$chip findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+
+# Name a bus's bits in index order
+proc port_bits {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Order each own bus, with its feedthrough twins by the same suffix
+set ingress [concat ing_valid [port_bits {ing_data\[*}] ing_credit]
+set egress [concat egr_valid egr_last egr_raw [port_bits {egr_bytes\[*}] [port_bits {egr_data\[*}] egr_credit]
+
+# Spread own ingress pins over the north corridor band of the east edge, and
+# put each outer feedthrough pin at its twin's height on the west edge
+set ingress_band [list [expr {$slice_height - $corridor_height}] $slice_height]
+set egress_band [list 0.0 $corridor_height]
+set spans [supply_spans $own_bus_layer]
+set heights [spread_tracks $own_bus_layer [expr {[lindex $ingress_band 1] - $band_inset}] [expr {[lindex $ingress_band 0] + $band_inset}] [llength $ingress] $spans $pin_supply_clearance]
+foreach name $ingress height $heights {
+  place_edge_pin $name $own_bus_layer east $height
+  place_edge_pin fto_$name $outer_feedthrough_layer west $height
+}
+
+# Spread own egress pins over the south band, twins likewise
+set heights [spread_tracks $own_bus_layer [expr {[lindex $egress_band 0] + $band_inset}] [expr {[lindex $egress_band 1] - $band_inset}] [llength $egress] $spans $pin_supply_clearance]
+foreach name $egress height $heights {
+  place_edge_pin $name $own_bus_layer east $height
+  place_edge_pin fto_$name $outer_feedthrough_layer west $height
+}
+
+# Spread center-side feedthrough pins on M4 over the same bands
+set spans [supply_spans $center_feedthrough_layer]
+set heights [spread_tracks $center_feedthrough_layer [expr {[lindex $ingress_band 1] - $band_inset}] [expr {[lindex $ingress_band 0] + $band_inset}] [llength $ingress] $spans $pin_supply_clearance]
+foreach name $ingress height $heights {
+  place_edge_pin ftc_$name $center_feedthrough_layer east $height
+}
+set heights [spread_tracks $center_feedthrough_layer [expr {[lindex $egress_band 0] + $band_inset}] [expr {[lindex $egress_band 1] - $band_inset}] [llength $egress] $spans $pin_supply_clearance]
+foreach name $egress height $heights {
+  place_edge_pin ftc_$name $center_feedthrough_layer east $height
+}
+
+# Place control pins on the south edge, westward from the east corner, every
+# few M5 tracks, with room for the straps that cross the span
+set control [concat core_clk core_rst_n scan_en test_mode [port_bits {cfg_*}] [port_bits {scan_in\[*}] [port_bits {scan_out\[*}]]
+set spans [supply_spans $control_layer]
+set m5_pitch [expr {double([[[ord::get_db_tech] findLayer $control_layer] getPitch]) / $dbu}]
+set control_start [expr {$core_right - $control_corner_gap}]
+set control_span [expr {([llength $control] * $control_pin_step + 16) * $m5_pitch}]
+set positions [spread_tracks $control_layer $control_start [expr {$control_start - $control_span}] [llength $control] $spans $pin_supply_clearance]
+foreach name $control position $positions {
+  place_edge_pin $name $control_layer south $position
+}
+
+# Keep repeater sites free along both ends of each feedthrough corridor:
+# at the macro columns' logic edge and along the east edge. The strips stop
+# short of the row-end caps, which the placement check rejects inside them.
+set cap_width [expr {double([[$db findMaster $tap_cell] getWidth]) / $dbu}]
+set logic_strip [list [expr {$logic_edge + $cap_width}] [expr {$logic_edge + $cap_width + $repeater_strip_width}]]
+set port_strip [list [expr {$core_right - $cap_width - $port_strip_width}] [expr {$core_right - $cap_width}]]
+foreach band [list $ingress_band $egress_band] {
+  lassign $band low high
+  foreach strip [list $logic_strip $port_strip] {
+    create_blockage -region [list [lindex $strip 0] $low [lindex $strip 1] $high] -max_density $repeater_strip_density
+  }
+  puts [format "corridor %.2f to %.2f um, strips from x %.2f and %.2f um" $low $high [lindex $logic_strip 0] [lindex $port_strip 0]]
+}
+
+# Record the sizing for the floorplan check
+set numbers [open $build_dir/floorplan_numbers.tcl w]
+puts $numbers "set synth_cell_area $cell_area"
+puts $numbers "set synth_macro_area $macro_area"
+puts $numbers "set outline {$slice_width $slice_height}"
+puts $numbers "set logic_edge $logic_edge"
+puts $numbers "set ingress_band {$ingress_band}"
+puts $numbers "set egress_band {$egress_band}"
+close $numbers
+
+save_stage floorplan

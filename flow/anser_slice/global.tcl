@@ -1,0 +1,28 @@
+# Slice global placement
+
+source flow/anser_slice/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+set_thread_count $threads
+
+# Load the floorplan
+load_stage floorplan $timing_corners
+read_flow_constraints
+set_wire_estimates
+apply_dont_use [concat $dont_use_cells [kit_flavour_cells $restricted_flavours]]
+
+# Place, timing-driven
+global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location
+stitch_scan_chains $scan_chains $scan_chain_limit $scan_in_port $scan_out_port [lindex [dict get $strap_m6 -pitch] 0]
+
+# Buffer the ports
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Report and save
+estimate_parasitics -placement
+report_stage global
+save_stage global

@@ -1,0 +1,30 @@
+# Slice placement and repair
+
+source flow/anser_slice/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+set_thread_count $threads
+
+# Load the global placement
+load_stage global $timing_corners
+read_flow_constraints
+set_wire_estimates
+apply_dont_use [concat $dont_use_cells [kit_flavour_cells $restricted_flavours]]
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize, then repair setup at the slow corner
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report and save
+estimate_parasitics -placement
+report_stage place
+save_stage place
