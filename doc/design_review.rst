@@ -299,9 +299,10 @@ follows the scale given above.
        slice positions. The run never sends such a line, so its figure is not
        the largest uncontended latency.
      - low
-     - Add lines with these group sizes to the latency run at every slice
-       position. The limit of 19 is still met.
-     - ``latency`` (to be extended)
+     - Lines whose last group spans three buffer rows were added to the
+       reference cases and sent to each slice alone. The latency run now
+       reports 16 cycles at all four slice positions, within the limit of 19.
+     - ``latency`` (``FIGURE latency_cycles 16``)
    * - C5
      - The slice pipeline table loads the egress register at edge 9, and the
        latency table gives the dispatcher 3 cycles and the slice 9. In the RTL

@@ -115,6 +115,12 @@ def build_lines(rng):
     return cases
 
 
+def build_latency_lines(rng):
+    """Lines whose last group starts in row 0 and ends in row 2 of the compressed buffer."""
+    shapes = ((10, 10, 10, 35), (3, 3, 25, 35), (3, 3, 24, 35), (25, 3, 3, 35), (9, 11, 11, 35), (3, 24, 3, 35))
+    return [("groups " + " ".join(str(size) for size in shape), grouped_line(rng, shape)) for shape in shapes]
+
+
 def check_example():
     result = model.compress_line(model.words_line([0x3F800000] * 32))
     assert result.fab_bytes == 16 and result.code == model.SIZE_32
@@ -242,6 +248,9 @@ def main():
 
     check_example()
     cases = build_lines(rng)
+
+    # Draw the latency lines from their own stream, so that the cases above and the script keep their values
+    cases += build_latency_lines(random.Random(20261222))
     write_lines(directory, cases)
     for name, line in cases:
         result = model.compress_line(line)

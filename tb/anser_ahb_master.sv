@@ -27,6 +27,7 @@ module anser_ahb_master
   assign hready = hreadyout;
 
   realtime address_time = 0.0;
+  int unsigned address_phases = 0;
 
   // Check the idle response in every cycle without a transfer
   bit bus_busy = 1'b0;
@@ -113,6 +114,7 @@ module anser_ahb_master
     hsize = size;
     @(posedge hclk);
     address_time = $realtime;
+    address_phases++;
     done = 1'b0;
     if (!hresetn) begin
       abandoned = 1'b1;

@@ -23,6 +23,10 @@ module anser_md_memory
   int ready_percent = 100;
   bit force_low = 1'b0;
 
+  // Hold ready low until after the falling edge of every cycle. Both edges of the ready
+  // input are then legal but late, which shows logic that samples it on the wrong edge.
+  bit late_ready = 1'b0;
+
   bit read_pending = 1'b0;
   int countdown = 0;
   logic [63:0] response;
@@ -81,6 +85,11 @@ module anser_md_memory
         md_rsp_data = response;
       end
       if (!md_rsp_valid) md_rsp_data = {$urandom(), $urandom()};
+      if (late_ready) begin
+        md_req_ready = 1'b0;
+        @(negedge clk);
+        #0.1;
+      end
       md_req_ready = !force_low && int'($urandom_range(99, 0)) < ready_percent;
     end
   end

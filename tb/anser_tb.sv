@@ -426,9 +426,22 @@ module anser_tb;
     if (value !== expected) fail($sformatf("%s reads %h, expected %h", name, value, expected));
   endtask
 
+  // A line whose first beat is accepted before the address phase of a CTRL write must use the
+  // old COMPRESS_EN, and one accepted after the write completes the new value. Open the window
+  // in which either is allowed at the address phase edge itself.
+  bit compress_window_armed = 1'b0;
+
+  always @(ahb.address_phases) begin
+    if (compress_window_armed) begin
+      scoreboard.open_compress_window();
+      compress_window_armed = 1'b0;
+    end
+  end
+
   task automatic set_ctrl(logic [31:0] value);
-    if (value[0] != scoreboard.compress_en) scoreboard.open_compress_window();
+    compress_window_armed = value[0] != scoreboard.compress_en;
     reg_write(REG_CTRL, value);
+    compress_window_armed = 1'b0;
     ctrl_value = value & 32'hF1;
     scoreboard.close_compress_window(value[0]);
   endtask
@@ -655,15 +668,45 @@ module anser_tb;
     final_checks();
   endtask
 
+  // Line whose last group starts in compressed buffer row 0 and ends in row 2
+  function automatic bit spans_three_rows(line_t line);
+    result_t result;
+    int start;
+    result = compress_line(line, 1'b1);
+    start = int'(result.group_sizes[7:0]) + int'(result.group_sizes[15:8]) + int'(result.group_sizes[23:16]);
+    return !result.raw && start < 32 && start + int'(result.group_sizes[31:24]) > 64;
+  endfunction
+
   task automatic test_latency();
     int worst;
     int worst_slice;
+    int worst_rows;
+    int rows_lines;
     line_t line;
     result_t result;
     worst = -1;
     for (int slice = 0; slice < 4; slice++) begin
       set_ctrl(32'h1 | (32'h10 << slice));
       worst_slice = -1;
+      worst_rows = -1;
+      rows_lines = 0;
+
+      // lines of the reference model that end three buffer rows in their last group
+      for (int i = 0; i < case_count; i++) begin
+        if (!spans_three_rows(case_lines[i])) continue;
+        wait_quiet();
+        scoreboard.clear_latency();
+        send(rows_lines % 2, 41'h180 + 41'(i), case_lines[i]);
+        wait_quiet();
+        if (scoreboard.last_latency < 0) fail("no latency measured");
+        if (scoreboard.last_latency > worst_rows) worst_rows = scoreboard.last_latency;
+        rows_lines++;
+      end
+      if (rows_lines < 4) fail($sformatf("only %0d reference lines end three buffer rows in their last group", rows_lines));
+      progress($sformatf("slice %0d: %0d lines ending three rows in the last group, largest latency %0d cycles", slice,
+                         rows_lines, worst_rows));
+      worst_slice = worst_rows;
+
       for (int i = 0; i < 9; i++) begin
         do begin
           case (i % 3)
@@ -833,7 +876,8 @@ module anser_tb;
       set_ctrl((setup == 0) ? 32'h11 : (setup == 1) ? 32'h91 : CTRL_RESET);
       sink.ready_percent = (setup == 2) ? 40 : 100;
       port_a.beat_gap_percent = (setup == 3) ? 60 : 0;
-      for (int i = 0; i < 120; i++) send(i % 2, 41'h8200 + 41'(i), random_line());
+      // Setup 3 takes more lines, because gapped port A beats leave few contested cycles
+      for (int i = 0; i < ((setup == 3) ? 360 : 120); i++) send(i % 2, 41'h8200 + 41'(i), random_line());
       wait_quiet();
       progress($sformatf("setup %0d: %0d lines taken while the other port waited", setup,
                          scoreboard.contested - contested_before));
@@ -885,6 +929,7 @@ module anser_tb;
     bit [35:0] words[$];
     int worst_rate;
     int unsigned start_lines;
+    int unsigned start_write_backs;
     int rate;
     string path;
 
@@ -1005,6 +1050,20 @@ module anser_tb;
     end
     wait_quiet();
     progress($sformatf("%0d write-backs so far", scoreboard.model.write_backs));
+
+    // Every set now holds dirty words. The flush cleans each one in the cycle in which
+    // md_req_ready rises, here always after the falling edge.
+    progress("flush of every set with md_req_ready rising late in the cycle");
+    md_memory.late_ready = 1'b1;
+    start_write_backs = scoreboard.model.write_backs;
+    md_command(1'b1, 1'b0);
+    progress($sformatf("%0d words written back", scoreboard.model.write_backs - start_write_backs));
+    if (scoreboard.model.write_backs - start_write_backs < 1000) fail("flush found fewer dirty words than expected");
+    for (int set_index = 0; set_index < 256; set_index += 5) begin
+      send(set_index % 2, {28'h40 + 28'(set_index % 11), 8'(set_index), 5'($urandom())}, one_beat_line());
+    end
+    wait_quiet();
+    md_memory.late_ready = 1'b0;
     start_lines = scoreboard.lines_sent;
 
     progress("flush while lines flow");

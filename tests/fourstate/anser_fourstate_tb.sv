@@ -194,14 +194,38 @@ module anser_fourstate_tb;
 
     // tag clear, then traffic and register accesses
     repeat (300) @(posedge core_clk);
+
+    // Drive the input to X only in cycles in which the block samples it
     // Select the input with $test$plusargs, because Icarus miscompares a string in a case statement.
     if ($value$plusargs("x_input=%s", x_input)) begin
-      $display("fourstate: driving %s to X", x_input);
-      if ($test$plusargs("x_input=l2a_valid")) l2a_valid = 1'bx;
-      else if ($test$plusargs("x_input=fab_ready")) fab_ready = 1'bx;
-      else if ($test$plusargs("x_input=md_req_ready")) md_req_ready = 1'bx;
-      else if ($test$plusargs("x_input=ahb_htrans")) ahb_htrans = 2'bxx;
-      else begin
+      if ($test$plusargs("x_input=l2a_valid")) begin
+        $display("fourstate: driving l2a_valid to X with l2a_ready %b", l2a_ready);
+        l2a_valid = 1'bx;
+      end else if ($test$plusargs("x_input=fab_ready")) begin
+        fork
+          send_line(1'b0, 41'h300, 32'h3F80_0000);
+        join_none
+        wait (fab_valid === 1'b1);
+        @(negedge core_clk);
+        $display("fourstate: driving fab_ready to X with a fabric line presented");
+        fab_ready = 1'bx;
+      end else if ($test$plusargs("x_input=md_req_ready")) begin
+        fork
+          send_line(1'b0, 41'h400, 32'h3F80_0000);
+        join_none
+        wait (md_req_valid === 1'b1);
+        @(negedge core_clk);
+        $display("fourstate: driving md_req_ready to X with a metadata request outstanding");
+        md_req_ready = 1'bx;
+      end else if ($test$plusargs("x_input=ahb_htrans")) begin
+        @(posedge hclk);
+        #0.1;
+        $display("fourstate: driving ahb_htrans to X in an address phase with hsel 1");
+        ahb_hsel = 1'b1;
+        ahb_haddr = 12'h010;
+        ahb_hwrite = 1'b0;
+        ahb_htrans = 2'bxx;
+      end else begin
         $display("ERROR unknown input %s", x_input);
         $display("FOURSTATE FAIL");
         $finish;
