@@ -43,18 +43,25 @@ SLICE := $(BUILD)/anser_slice
 SLICE_SETUP := flow/anser_slice/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl
 SLICE_SDC := constraints/anser_slice.sdc constraints/anser_slice_shift.sdc
 SLICE_CORNERS := slow fast typical
-SLICE_VIEWS := $(SLICE)/views/anser_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/views/anser_slice_$(corner).lib)
 
-.PHONY: slice slice-synth slice-floorplan slice-global slice-place slice-views slice-clock slice-picture slice-report check-floorplan ci-slice-place clean-slice
+# Views come from the stage named here, one corner a session
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEWS_DIR ?= $(SLICE)/views
+SLICE_VIEWS := $(SLICE_VIEWS_DIR)/anser_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS_DIR)/anser_slice_$(corner).lib)
 
-slice: slice-clock slice-views
+.PHONY: slice slice-synth slice-floorplan slice-global slice-place slice-views slice-clock slice-route slice-final slice-gds slice-handoff slice-picture slice-report check-floorplan ci-slice-place clean-slice
+
+slice: slice-final slice-gds slice-views
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-global: $(SLICE)/global.odb
 slice-place: $(SLICE)/place.odb
 slice-views: $(SLICE_VIEWS)
 slice-clock: $(SLICE)/clock.odb
-slice-picture: runs/anser_slice_place.png
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+slice-picture: runs/anser_slice_route.png
 
 $(SLICE)/synth.key: FORCE
 	$(call content_key,$(SLICE_RTL) flow/synth/synth.tcl $(SLICE_SETUP))
@@ -80,17 +87,14 @@ $(SLICE)/place.key: $(SLICE)/global.odb FORCE
 $(SLICE)/place.odb: $(SLICE)/place.key
 	$(call run_stage,place,$(OPENROAD) flow/anser_slice/place.tcl)
 
-# Views come from the stage named here, one corner a session
-SLICE_VIEW_STAGE ?= clock
-
-$(SLICE)/views.key: $(SLICE)/$(SLICE_VIEW_STAGE).odb FORCE
+$(SLICE_VIEWS_DIR)/views.key: $(SLICE)/$(SLICE_VIEW_STAGE).odb FORCE
 	$(call content_key,$(SLICE)/$(SLICE_VIEW_STAGE).key flow/anser_slice/views.tcl $(SLICE_SETUP))
 
-$(SLICE)/views/anser_slice.lef: $(SLICE)/views.key
-	$(call run_stage,views_lef,VIEW=lef VIEW_STAGE=$(SLICE_VIEW_STAGE) $(OPENROAD) flow/anser_slice/views.tcl)
+$(SLICE_VIEWS_DIR)/anser_slice.lef: $(SLICE_VIEWS_DIR)/views.key
+	$(call run_stage,views_lef,VIEW=lef VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEWS_DIR=$(SLICE_VIEWS_DIR) $(OPENROAD) flow/anser_slice/views.tcl)
 
-$(SLICE)/views/anser_slice_%.lib: $(SLICE)/views.key
-	$(call run_stage,views_$*,VIEW=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) $(OPENROAD) flow/anser_slice/views.tcl)
+$(SLICE_VIEWS_DIR)/anser_slice_%.lib: $(SLICE_VIEWS_DIR)/views.key
+	$(call run_stage,views_$*,VIEW=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEWS_DIR=$(SLICE_VIEWS_DIR) $(OPENROAD) flow/anser_slice/views.tcl)
 
 $(SLICE)/clock.key: $(SLICE)/place.odb FORCE
 	$(call content_key,$(SLICE)/place.key flow/anser_slice/clock.tcl flow/lib/report.tcl $(SLICE_SETUP))
@@ -98,11 +102,52 @@ $(SLICE)/clock.key: $(SLICE)/place.odb FORCE
 $(SLICE)/clock.odb: $(SLICE)/clock.key
 	$(call run_stage,clock,$(OPENROAD) flow/anser_slice/clock.tcl)
 
+$(SLICE)/groute.key: $(SLICE)/clock.odb FORCE
+	$(call content_key,$(SLICE)/clock.key flow/anser_slice/global_route.tcl flow/lib/report.tcl $(SLICE_SETUP))
+
+$(SLICE)/groute.odb: $(SLICE)/groute.key
+	$(call run_stage,groute,$(OPENROAD) flow/anser_slice/global_route.tcl)
+
+$(SLICE)/route.key: $(SLICE)/groute.odb FORCE
+	$(call content_key,$(SLICE)/groute.key flow/anser_slice/route.tcl $(SLICE_SETUP))
+
+$(SLICE)/route.odb: $(SLICE)/route.key
+	$(call run_stage,route,$(OPENROAD) flow/anser_slice/route.tcl)
+
+$(SLICE)/final.key: $(SLICE)/route.odb FORCE
+	$(call content_key,$(SLICE)/route.key flow/anser_slice/final.tcl flow/lib/report.tcl $(SLICE_SETUP))
+
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/final.key
+	$(call run_stage,final,$(OPENROAD) flow/anser_slice/final.tcl)
+
+# Stream the GDS from the final DEF with the platform's layer map. The
+# register files have no layout of their own and stay empty cells.
+KIT := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach suffix,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(suffix)_1x_220121a.lef) $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeregfile_64x64.lef
+SLICE_CELL_GDS := $(foreach suffix,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(suffix)_220121a.gds)
+
+$(SLICE)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(SLICE_LEFS) --reference-dir $(SLICE)
+
+$(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt
+	$(call run_stage,gds,GDS_ALLOW_EMPTY='fakeregfile_.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=anser_slice \
+	  -rd in_def=$(SLICE)/final.def -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# Collect what the top needs from the slice
+slice-handoff: $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(SLICE_VIEWS)
+	mkdir -p $(SLICE)/handoff
+	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(SLICE_VIEWS) $(SLICE_SDC) $(SLICE)/handoff/
+	ls -l $(SLICE)/handoff
+
 runs/anser_slice_place.png: $(SLICE)/place.odb flow/anser_slice/picture.tcl flow/anser_slice/picture.py
 	PICTURE_STAGE=place PICTURE=$@ $(OPENROAD) flow/anser_slice/picture.tcl
 
-slice-report: $(SLICE)/clock.odb
-	@for stage in global place clock; do echo "== $$stage"; cat $(SLICE)/reports/$$stage.metrics; cat $(SLICE)/logs/$$stage.time 2>/dev/null || true; done
+runs/anser_slice_route.png: $(SLICE)/final.odb flow/anser_slice/picture.tcl flow/anser_slice/route_picture.py
+	PICTURE_STAGE=final PICTURE=$@ $(OPENROAD) flow/anser_slice/picture.tcl
+
+slice-report: $(SLICE)/final.odb
+	@for stage in global place clock groute final; do echo "== $$stage"; cat $(SLICE)/reports/$$stage.metrics; cat $(SLICE)/logs/$$stage.time 2>/dev/null || true; done
 
 check-floorplan: $(SLICE)/place.odb
 	CHECK_DB=$(SLICE)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -139,8 +184,12 @@ docs:
 fourstate:
 	BUILD_DIR=$(BUILD)/tb bash tests/fourstate/run.sh
 
+ci-early: $(SLICE)/global.odb $(BUILD)/anser_top/synth.v
+	signoff run signoff/anser_slice.toml --early $(SLICE)/global.odb --out $(BUILD)/signoff/ci_early_slice
+	signoff run signoff/anser_top.toml --early $(BUILD)/anser_top/synth.v --out $(BUILD)/signoff/ci_early_top
+
 ci-bench:
 	signoff run signoff/anser_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice
 	signoff run signoff/anser_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
 
-ci: docs ci-bench fourstate ci-slice-place
+ci: docs ci-bench fourstate ci-slice-place ci-top-place ci-early

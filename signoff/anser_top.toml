@@ -17,6 +17,29 @@ sdc = ["constraints/anser_top.sdc"]
 name = "shift"
 sdc = ["constraints/anser_top_shift.sdc"]
 
+# scan ports in functional mode, and every port in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # hardened slice, placed four times
 [[macro]]
 name = "anser_slice"
