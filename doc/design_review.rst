@@ -75,8 +75,8 @@ or the flow step that covers the case.
      - medium
      - 16 is not used. P3 shows that 4 cannot meet the limit either, so the
        value stays 8.
-     - ``latency`` (``FIGURE latency_cycles``). The first synthesis, which
-       records the value, has not run yet.
+     - ``latency`` (``FIGURE latency_cycles 16``), and the first synthesis
+       in *First synthesis and the choice of SLICE_WORDS*.
    * - R7
      - Outer-position budgets of 400 ps (outer slice), 250 ps (feedthrough)
        and 400 ps (top) add up to 1,050 ps, so each level can pass while the
@@ -210,7 +210,7 @@ or the flow step that covers the case.
      - The top is estimated at 24,000 cells and 6,100 um², the column is
        derived from area at 56% (106 um), and the outline follows. The 31 core
        chains hold 15,872 flops.
-     - first synthesis (not yet run), floorplan check in CI
+     - first synthesis of the top (*Top placement*), floorplan check in CI
    * - P5
      - Corridor bands of 33 um (pins on alternate M6 tracks) overlap the
        compressed column, where the raw buffer's nets must cross on M6. The
@@ -224,10 +224,11 @@ or the flow step that covers the case.
        built)
 
 Runs that do not exist yet: flat timing across both levels, the bus-plan check
-on the routed slice, the scan shift simulation, slow-corner timing of the
-placed levels, the first synthesis, a gate-level run from random memory
-contents, and the cases named for P1 and P2. Until they run, the rows that they
-cover are open.
+on the routed slice, the scan shift simulation and a gate-level run from random
+memory contents. The first synthesis, slow-corner timing of both placed levels
+and the P1 case (``ahb_reset``) have run. No run at the ports can show P2,
+because the specification bounds the ``COMPRESS_EN`` sample only from both
+sides. Until the missing runs exist, the rows that they cover are open.
 
 Review of the plan changes
 --------------------------
@@ -275,10 +276,15 @@ follows the scale given above.
        9,015 um² core against 56%, outside the floorplan check's window of
        0.5 points. Placement then reaches 61.6%.
      - medium
-     - Derive the outline again from the synthesized area with scan flops
-       before RTL freeze. Together with C3 a 2:1 outline gives a slice of
-       about 55.2 x 170.8 um.
-     - floorplan check in CI, which fails on the current outline
+     - Fixed in the plan. The rule is now that the placed slice's cells,
+       taps and macros fill 56% of its core. The width is derived from the
+       place-stage cell area (3,491 um²) and the macros over a core of 614
+       rows, which gives 1,108 sites, 59.832 x 166.32 um. The height stays at
+       616 rows, so the outline is about 2.16 times as wide as tall instead
+       of the 2:1 proposed here.
+     - floorplan check in CI, which now passes at 55.97% after global
+       placement, and 56.00% at the place stage (*Slice outline, routing and
+       first sign-off run*)
    * - C3
      - A synthesis of the top with the slice's settings and the slices as
        black boxes gives 37,519 cells, 11,764 flops and 6,900 um² with scan
@@ -288,10 +294,15 @@ follows the scale given above.
        address) and about 16,000 too few other cells. A 106 um column is then
        60% full.
      - low
-     - Replace the estimates with the top's first synthesis and derive the
-       column and outline again, about 111 um and 357.7 x 178.8 um with the
-       slice of C2. The size check's bar of 1.5 x 32,000 cells still holds.
-     - first synthesis of the top (not yet run by the flow), floorplan check
+     - Fixed in the plan. The sizes table holds the top's synthesis by the
+       flow (37,616 cells, 11,764 flops, 317 clock gates, 6,055 um² of logic
+       cells), and the address queues are gone from the plan. The column is
+       sized from the synthesized cell area and the memories at 56% over the
+       core height, 113.6 um. The outline with the 59.832 um slice, about
+       378.9 x 175.5 um, is still an estimate derived in the plan. The
+       synthesized count stays under 1.5 x 32,000 cells.
+     - *Top placement* and its floorplan check. The top has not yet been
+       placed with the wider slice, so the outline is not yet measured.
    * - C4
      - The latency run reports ``FIGURE latency_cycles 15``. An idle line whose
        last group completes three compressed-buffer rows (groups of 10, 10, 10
@@ -311,8 +322,12 @@ follows the scale given above.
        residuals wait one stage for the chooser maps before the codes are
        formed. The total of 16 is right.
      - low
-     - Correct both tables to the RTL.
-     - ``latency`` with the lines of C4
+     - Fixed in the plan. The pipeline table now has the alignment register
+       at edge 2, the chooser loop and codes at 3, the row writes at 6 to 8
+       and the egress register at 10. The latency table gives 2 cycles to
+       the L2 ingress and dispatcher and 10 to the slice, for the same 16.
+     - ``latency`` with the lines of C4 (``FIGURE latency_cycles 16`` at all
+       four slice positions)
    * - C6
      - A sequential stream of hits runs at 969 lines per 1,000 cycles, not at
        the full rate that the plan states. Every 32 lines the first update of
@@ -330,10 +345,14 @@ follows the scale given above.
        ``fakeram_256x64`` and ``fakeram_256x128`` is on M4 at one edge, so at
        least one column faces its neighbor with no pin-access channel.
      - low
-     - Turn the two bank columns back to back with their pins outward, and
-       leave a pin-access channel and halos beside the tag array, as the top
-       floorplan script already does. Correct the block size in the plan.
-     - top floorplan and routing (not yet run)
+     - Fixed in the plan, which now draws the block as the top floorplan
+       places it: the tag array with its pins to the west logic, a 6.0 um
+       pin-access channel, the column of banks 0 and 1 with its pins in that
+       channel, and back to back with it, 2.16 um away, the column of banks 2
+       and 3 turned MY with its pins to the east logic. The block is 58.32 x
+       84.0 um.
+     - top floorplan and placement (*Top placement*). The top has not been
+       routed, so pin access is not yet shown.
 
 The other changes held in the cases that were worked. An idle line takes at
 most 16 cycles at every slice position, against 19. At SLICE_WORDS = 4 the
@@ -349,7 +368,8 @@ its read with one read outstanding, and the ``metadata``, ``random`` and
 (the stall starts at 20, and two more first beats can be accepted), against 23
 places in the order queue and its head. The slice takes the delayed
 ``cfg_compress_en`` at the edge at which it captures slice beat 0, so each line
-uses the value at its acceptance. The 349.5 x 174.4 um outline, its pin counts
+uses the value at its acceptance. The 349.5 x 174.4 um outline of the plan at
+that time, its pin counts
 against the tracks and the budgets along the outer buses (1,000 ps each) add
 up. The timing of the L2 inputs into the column registers, IR drop and routing
 of the corridor bands were not run, so those parts of the changes are

@@ -142,12 +142,17 @@ A beat can complete up to three rows in one cycle. With 31 bytes pending in the
 staging register, a last beat of 35 bytes fills two rows and leaves a 2-byte
 tail, which is written as a third row. The row write queue takes these rows and
 writes one per cycle. Each line adds at most three rows in four cycles, and at
-most three rows are ever waiting, so a depth of 4 leaves one spare. Egress reads a line's rows only after all
-of them are written. ``cfg_compress_en`` is sampled with a line's first beat.
+most three rows are ever waiting, so a depth of 4 leaves one spare. Egress
+reads a line's rows only after all of them are written. ``cfg_compress_en`` is
+sampled with a line's first beat.
 
 The pipeline below counts edges from the edge that captures a line's last beat
-in the ingress register. The row writes take one to three cycles, and the table
-shows the worst case.
+in the ingress register. The residuals and their byte counts wait one stage in
+the alignment register while the chooser maps are composed, and the chooser
+loop then selects between them. The row writes take one to three cycles, and
+the table shows the worst case, a last group that completes three rows. Such a
+group starts in the line's first row, so no earlier row of the line is still
+queued.
 
 .. list-table::
    :header-rows: 1
@@ -157,24 +162,32 @@ shows the worst case.
    * - 0
      - last beat in the ingress register, raw buffer write issued
    * - 1
-     - predictions, residuals, leading-zero byte counts, one-word chooser maps
+     - residuals of both predictions, their leading-zero byte counts
    * - 2
-     - chooser loop, codes, kept bytes, byte total of the beat
+     - composed chooser maps (each word's choice for each counter value at
+       the start of the beat), residuals and byte counts in the alignment
+       register
    * - 3
-     - offset loop, word offsets
+     - chooser loop, selected residuals, codes, word offsets within the
+       group, byte total of the group
    * - 4
-     - crossbar output in the staging register, completed rows in the queue,
-       *S* known
-   * - 5 to 7
-     - rows written to the compressed buffer, one per edge
-   * - 8
-     - first row read (the SRAM samples the read address)
+     - offset loop, crossbar output (words packed behind the codes) in the
+       packed register, *S* known
+   * - 5
+     - group shifted to its line offset, partial row in the staging
+       register, completed rows in the queue, line recorded by egress
+   * - 6 to 8
+     - rows written to the compressed buffer, one per edge, line ready at 8
    * - 9
+     - first row read (the SRAM samples the read address)
+   * - 10
      - first beat in the egress register
 
-A raw line is read from edge 5, because its rows were written as the beats
-arrived. The egress register takes the SRAM output through one 2:1 selection,
-which fits the 320 ps read budget in `Memories`_.
+A compressed line whose last group completes fewer rows is ready one edge
+earlier for each row fewer. A raw line is ready at edge 5 and read at edge 6,
+because its rows were written as the beats arrived. The egress register takes
+the SRAM output through one 2:1 selection, which fits the 320 ps read budget in
+`Memories`_.
 
 Top units
 ---------
@@ -185,15 +198,16 @@ Top units
    * - Unit
      - Function
    * - L2 ingress
-     - input registers on both ports, beat counting, ``*_ready`` from reserved
-       slices
+     - beat counting and ``*_ready`` from reserved slices; the L2 data pins
+       feed the column registers of the ingress buses directly, with no input
+       register
    * - dispatcher
      - slice reservation by credits, ``SLICE_EN`` and idle bus, port fairness,
-       four ingress bus registers, dispatch-order queue and per-slice address
-       queues
+       four ingress bus registers, dispatch-order queue with the line
+       addresses
    * - collector
-     - four egress bus registers, egress buffers of four beats per slice,
-       in-order merge, 256-to-512 gather, fabric port registers
+     - egress buffers of four beats per slice, which register the egress
+       buses, in-order merge, 256-to-512 gather, fabric port registers
    * - metadata cache
      - tag array, four data banks, per-bank update queues, dirty and
        pseudo-LRU bits in flops, miss, fill and write-back on ``md_*``, tag
@@ -359,8 +373,9 @@ Each chain holds the flops of one clock domain, at most 512. The reset
 synchronizer and the first stage of each synchronizer stay off the chains. The
 package sets the chain counts below, which give 72 scan ports at the top. Slice
 *i* uses ``scan_in`` and ``scan_out`` bits 10 *i* to 10 *i* + 9, and the top's
-own chains use bits 40 to 71. The flop counts are estimates until the first
-synthesis.
+own chains use bits 40 to 71. The flow stitches the chains by location and
+balances their lengths. The counts below are those of the scan stitching in
+*Slice placement and first clock tree* and *Top placement*.
 
 .. list-table::
    :header-rows: 1
@@ -368,57 +383,72 @@ synthesis.
    * - Level, domain
      - Chains
      - Flops at most (chains x 512)
-     - Flops, estimate
+     - Flops on the chains
+     - Chain lengths
    * - slice, ``core_clk``
      - 10 per slice
      - 5,120
-     - 4,000
+     - 4,020
+     - 402 each
    * - top, ``core_clk``
      - 31
      - 15,872
-     - 15,000
+     - 11,702
+     - 30 of 378, one of 362
    * - top, ``hclk``
      - 1
      - 512
-     - 150
+     - 57
+     - 57
 
-At 100 MHz a chain of 512 flops shifts in 5.1 us.
+The top's 11,764 flops include five that stay off the chains, the two stages of
+the core reset synchronizer and the first stages of three synchronizers. At
+100 MHz the longest chain, 402 flops, shifts in 4.0 us.
 
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as tall. From west to east it holds
-``u_slice0``, ``u_slice1``, the center column, ``u_slice2`` and ``u_slice3``,
-with plain channels of 5 um between them and a margin of 3 um at the west and
-east die edges for the tie cells of the outer slices' unused feedthrough
-inputs. The west slices are placed R0 and the east slices MY, so each slice's
-center edge faces the column. A strip of 8.1 um (30 rows) along the south edge,
-under the slices, carries the clock, reset, scan and configuration nets to the
-slices' control pins.
+The outline is a rectangle about twice as wide as tall. From west to east it
+holds ``u_slice0``, ``u_slice1``, the center column, ``u_slice2`` and
+``u_slice3``, with plain channels of 5 um between them and a margin of 3 um at
+the west and east die edges for the tie cells of the outer slices' unused
+feedthrough inputs. The west slices are placed R0 and the east slices MY, so
+each slice's center edge faces the column. The top's core starts two rows
+(0.54 um) above the south edge, because a rail on the die edge loses its vias.
+Above that, a strip of 30 rows (8.1 um) under the slices carries the clock,
+reset, scan and configuration nets to the slices' control pins, so the slices
+stand 8.64 um above the south edge.
 
 Slice size
 ~~~~~~~~~~
 
-The slice's cells and macros must fill 56% of its core, and the core is the
-whole slice. With the cell area of `Sizes from the first synthesis`_:
+The placed slice's cells and macros must fill 56% of its core. The core is the
+slice less one row at the north and south edges, for the same reason as at the
+top. The height is 616 rows (166.32 um). It was derived from the estimated area
+for a 2:1 outline, and it stays because the top's rows, the corridor bands and
+the pin tables rest on it. The width follows from the place-stage cell area in
+*Slice outline, routing and first sign-off run*:
 
 * macros: 4 x 8.36 x 33.6 + 4 x 8.36 x 28.0 = 2,060 um²
-* cells: 25,000 x 0.12 = 3,000 um² (estimate)
-* core: (3,000 + 2,060) / 0.56 = 9,036 um²
+* cells with scan flops, taps and repair buffers: 3,491 um²
+* core: (3,491 + 2,060) / 0.56 = 9,913 um² over 614 rows (165.78 um)
+* width: 9,913 / 165.78 = 59.79 um, rounded up to 1,108 sites of 0.054 um
 
-The height *h* follows from the 2:1 outline. The width is
-4 x 9,036 / *h* + 106 + 4 x 5 + 2 x 3 and the height is *h* + 8.1, which gives
-*h* = 166.3 um. Rounded to rows and sites the slice is 1,007 x 0.054 =
-54.38 um wide and 616 x 0.27 = 166.32 um tall, 9,044 um² at 55.9%.
+The slice is 59.832 x 166.32 um with a core of 9,918.9 um², which its placed
+cells, taps and macros fill to 56.00% in that run. The floorplan check holds
+global placement and the place stage to 56% within 0.5 points. The clock tree
+and hold repair add cells later (58.36% after the clock tree in the same run).
+The first synthesis alone, with its flops swapped for scan flops, fills 53.03%
+of the core, because placement adds taps and buffers.
 
 Inside the slice, drawn as the west slice, data flows from the north-east
 corner (ingress) to the south-east corner (egress). The macros stand in two
 columns along the west edge, the raw buffer outermost, both flipped (MY) so
-that their M4 pins, on the left edge in the LEF, face the logic, with a 2 um pin-access channel between the
-columns and a 1 um halo. The raw column (134.4 um) is centered, leaving 16.0 um
-at each end, and the compressed column (112.0 um) is centered, leaving
-27.16 um at each end. The logic region starts 19.7 um from the west edge and is
-34.7 um wide.
+that their M4 pins, on the left edge in the LEF, face the logic, with a 2 um
+pin-access channel between the columns and a 1 um halo. The raw column
+(134.4 um) is centered, leaving 16.0 um at each end, and the compressed column
+(112.0 um) is centered, leaving 27.16 um at each end. The logic region starts
+19.76 um from the west edge and is 40.07 um wide.
 
 The feedthroughs cross in two corridors placed in those 27.16 um bands, ingress
 at the north (y 139.16 to 166.32) and egress at the south (y 0 to 27.16). The
@@ -490,7 +520,7 @@ M6 run horizontally and M5 and M7 vertically.
      - M5 (0.048)
      - 25
      - next to the east corner
-     - 1,132 on the edge
+     - 1,246 on the edge
      - 2%
 
 Over the whole 166.32 um edge the center edge uses 526 of 2,599 M6 tracks (20%)
@@ -507,57 +537,88 @@ Center column and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The column holds, from north to south, the L2 ingress and dispatcher under the
-L2 pins, the metadata macros as one block of 50.2 x 84 um in the middle band
-(two columns of data banks and the tag array beside them), and the collector,
-metadata controller and register block above the south pins. Its width is set
-by area at the slices' 56%:
+L2 pins, the metadata macros as one block in the middle band, and the
+collector, metadata controller and register block above the south pins.
+
+Every signal pin of ``fakeram_256x64`` and ``fakeram_256x128`` is on M4 at one
+edge, so each macro is turned to face either logic or a pin-access channel.
+From west to east the block holds the tag array (R0) with its pins facing the
+logic to the west, a 6.0 um pin-access channel, the column of banks 0 and 1
+(R0) with their pins in that channel, and the column of banks 2 and 3 (MY) with
+their pins facing the logic to the east. The two bank columns stand back to
+back, 2.16 um apart (their 1.08 um halos). The block is 16.72 + 6.0 + 16.72 +
+2.16 + 16.72 = 58.32 um wide and 84.0 um tall. It is centered in the column,
+and its middle lies at the slices' middle height, snapped to 2.16 um.
+
+The column's width is set by area at the slices' 56%, over the top's core of
+646 rows (174.42 um):
 
 * macros: 4 x 16.72 x 42.0 + 16.72 x 84.0 = 4,213 um²
-* cells: 15,000 flops x 0.365 + 9,000 other cells x 0.07 = 6,100 um²
-  (estimate)
-* width: (6,100 + 4,213) / 0.56 / 174.42 = 105.6, so 106 um
+* cells: every synthesized cell of the top after the scan swap, buffers and
+  ties included, close to 6,900 um²
+* width: (cells + 4,213) / 0.56 / 174.42, rounded up to sites, which gave
+  113.6 um in *Top placement*
 
-The pins only need 61 um. The north edge over the column takes the 1,112 L2
-pins on alternate M5 and M7 tracks (18.2 pins per um), and the 106 um give
-1,932 places, 58% used. The 972 south pins (fabric, metadata, AHB-Lite, clocks,
-resets, scan) use 50% of the same count.
+Of those cells, the 34,891 logic cells (11,764 flops and 317 clock gates among
+them) hold 6,055 um² at synthesis (*Top placement*). The pins do not set the
+width. In that run the 1,112 L2 pins, on every second M5 and M7 track clear of
+the supply straps, span 75.3 um of the column's north edge, and the 972 south
+pins (fabric, metadata, AHB-Lite, clocks, resets, scan) are centered on the
+column.
+
+The outline follows from the parts. Its width is 2 x 3.0 um of margin,
+4 x 59.832 um of slice, 4 x 5.0 um of channel and the column, and each slice
+is then moved east onto the top's M5 tracks, by a few hundredths of a micron.
+Its height is 0.54 + 8.1 + 166.32 + 0.54 = 175.5 um (the margin below the core,
+the strip, the slice, and a margin of two rows above it). The table
+gives the positions before that snapping. They are estimates, and the outline
+that the flow builds is the one reported in *Top placement*.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - x from (um)
-     - x to (um)
+     - Width (um)
+     - x from, estimate (um)
+     - x to, estimate (um)
    * - west margin
+     - 3.0
      - 0
-     - 3.00
+     - 3.0
    * - ``u_slice0``
-     - 3.00
-     - 57.38
+     - 59.832
+     - 3.0
+     - 62.83
    * - ``u_slice1``
-     - 62.38
-     - 116.76
+     - 59.832
+     - 67.83
+     - 127.66
    * - center column
-     - 121.76
-     - 227.76
+     - 113.6
+     - 132.66
+     - 246.26
    * - ``u_slice2``
-     - 232.76
-     - 287.13
+     - 59.832
+     - 251.26
+     - 311.10
    * - ``u_slice3``
-     - 292.13
-     - 346.51
+     - 59.832
+     - 316.10
+     - 375.93
    * - east margin
-     - 346.51
-     - 349.51
+     - 3.0
+     - 375.93
+     - 378.93
 
-The outline is 349.5 x 174.4 um (166.32 + 8.1), with the slices from y 8.1 to
-174.42. The middle half of the north edge runs from x 87.4 to 262.1, so the L2
-pins over the column lie within it. The south pins are centered on the column.
-Positions are snapped to the top's rows and sites. The outer slices' unused
-``ftc_*`` inputs are tied off in the channel next to them and their unused
-``fto_*`` inputs in the die-edge margin. Their feedthrough outputs stay open.
+The outline is therefore about 378.9 x 175.5 um, 2.16 times as wide as tall.
+The slices stand from y 8.64 to 174.96 um. The middle half of the north edge
+runs from about x 94.7 to 284.2 um, so the L2 pins over the column lie within
+it. Positions are snapped to the top's rows and sites. The outer slices'
+unused ``ftc_*`` inputs are tied off in the channel next to them and their
+unused ``fto_*`` inputs in the die-edge margin. Their feedthrough outputs stay
+open.
 
-The 8.1 um strip carries 25 control nets per slice, so at most 50 nets run
+The 30-row strip carries 25 control nets per slice, so at most 50 nets run
 under an inner slice. On alternate M4 tracks they need 4.8 um, and the rest of
 the strip's rows hold their buffers.
 
@@ -628,7 +689,7 @@ No bus has a pipeline station. Outer and inner slices have the same latency.
      - as above
    * - ingress to ``u_slice0``, ``u_slice3`` (258 bits)
      - column register, channel, inner slice ``ftc_ing`` to ``fto_ing``
-       (54.4 um), channel, outer slice ingress register
+       (59.8 um), channel, outer slice ingress register
      - 0
      - one, in the inner slice
      - buffer at the ``ftc`` pin, one near mid-slice, one at the first free
@@ -645,7 +706,7 @@ No bus has a pipeline station. Outer and inner slices have the same latency.
 
 Each slice instance contains all 526 feedthrough wires with their repeaters
 (about 1,600 cells), but only those in ``u_slice1`` and ``u_slice2`` carry
-traffic. The longest bus is about 100 um of repeated wire from register to
+traffic. The longest bus is about 105 um of repeated wire from register to
 register, estimated at 100 to 130 ps at the slow corner. With clock to output,
 setup, 30 ps of uncertainty and 5% OCV it uses about 30% of the period, so no
 station is needed. Reserving the corridors inside the slice carries the top's
@@ -767,47 +828,47 @@ case of three row writes.
      - ``u_slice1``
      - ``u_slice2``
      - ``u_slice3``
-   * - dispatcher, slice beat 3 in the column register
-     - 3
-     - 3
-     - 3
-     - 3
+   * - L2 ingress and dispatcher, slice beat 3 in the column register
+     - 2
+     - 2
+     - 2
+     - 2
    * - bus to the slice's ingress register (no station)
      - 1
      - 1
      - 1
      - 1
-   * - predictor, chooser, coder
-     - 2
-     - 2
-     - 2
-     - 2
-   * - offset loop, crossbar, staging
-     - 2
-     - 2
-     - 2
-     - 2
-   * - row writes
+   * - predictor, chooser maps, chooser loop and coder (edges 1 to 3)
      - 3
      - 3
      - 3
      - 3
-   * - buffer read, egress register
+   * - offset loop, crossbar, staging (edges 4 and 5)
      - 2
      - 2
      - 2
      - 2
-   * - bus to the column register (no station)
+   * - row writes (edges 6 to 8)
+     - 3
+     - 3
+     - 3
+     - 3
+   * - buffer read, egress register (edges 9 and 10)
+     - 2
+     - 2
+     - 2
+     - 2
+   * - bus to the collector's egress buffer (no station)
      - 1
      - 1
      - 1
      - 1
-   * - second slice beat, gather
+   * - second slice beat in the egress buffer
      - 1
      - 1
      - 1
      - 1
-   * - fabric register
+   * - gather into the fabric register
      - 1
      - 1
      - 1
@@ -818,52 +879,61 @@ case of three row writes.
      - 16
      - 16
 
-The three spare cycles are kept for the RTL. A line of at most 32 bytes needs
-no second slice beat and takes 15 cycles.
+The testbench's ``latency`` run sends lines whose last group completes three
+rows to each slice alone and measures 16 cycles at all four slice positions
+(``FIGURE latency_cycles 16``). Three cycles remain against the limit, and a
+station on either bus would cost one of them.
 
 Sizes from the first synthesis
 ------------------------------
 
-These values are the plan's estimates. Replace them with the first synthesis
-results and rederive the sizes in `Floorplan`_, `Scan`_ and `Power grid`_. The
-outline is fixed at RTL freeze.
+The floorplan rests on the sizes below. Each one names the run that measured
+it, and in this table the outline is the one estimate left. The outline is
+fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Estimate
-     - Basis
-   * - slice cells
-     - 25,000
-     - the specification's estimate
-   * - slice flops
-     - 4,000
-     - pipeline registers, staging, row write queue, egress
-   * - slice cell area
-     - 3,000 um² (0.12 um² per cell)
-     - 4,000 scan flops (``SDFHx1``, 0.365 um²) and 21,000 other cells of
-       about 0.07 um²
-   * - top cells
-     - 24,000
-     - 15,000 flops and 9,000 other cells
-   * - top flops, ``core_clk``
-     - 15,000
-     - egress buffers 4,272, address queues 3,444, dirty and pseudo-LRU bits
-       1,792, bus registers 2,100, L2 and dispatcher registers 2,100, gather
-       and fabric registers 820, control
-   * - top cell area
-     - 6,100 um²
-     - 15,000 x 0.365 + 9,000 x 0.07
+     - Value
+     - Source
+   * - slice cells at synthesis
+     - 22,260 at ``SLICE_WORDS`` = 8 (19,411 at 4)
+     - *First synthesis and the choice of SLICE_WORDS*
+   * - slice flops, clock gates
+     - 4,020, 10
+     - as above
+   * - slice cell area at synthesis
+     - 2,907 um²
+     - as above
+   * - slice cell area at placement, with scan flops, taps and repair buffers
+     - 3,491 um²
+     - *Slice outline, routing and first sign-off run*
    * - slice size
-     - 54.38 x 166.32 um
+     - 59.832 x 166.32 um, 56.00% placed
      - derived in `Slice size`_
+   * - top cells at synthesis
+     - 37,616, or 34,891 without buffers, ties, slices and memories
+     - *Top placement*
+   * - top flops, clock gates
+     - 11,764, 317
+     - as above
+   * - top cell area at synthesis
+     - 6,055 um² of logic cells
+     - as above
    * - column width
-     - 106 um
-     - derived in `Center column and outline`_
+     - 113.6 um
+     - derived in `Center column and outline`_, built in *Top placement*
    * - outline
-     - 349.5 x 174.4 um
-     - derived in `Center column and outline`_
+     - about 378.9 x 175.5 um (estimate)
+     - derived in `Center column and outline`_, built in *Top placement*
+
+The top holds far more cells than the specification's estimate of 16,000,
+because its logic maps to many small cells. It has fewer flops than the 15,000
+first estimated, because the dispatch-order queue carries the line addresses
+and the RTL has no per-slice address queues. The synthesized count is above the
+specification's ceiling of 32,000 cells for the top and below the 48,000 (1.5
+times that ceiling) allowed for a synthesized netlist.
 
 Sign-off names
 --------------

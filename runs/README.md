@@ -1,6 +1,9 @@
 # Runs
 
-| run | commit | stage reached | WNS (ns) | TNS (ns) | hold (ns) | overflow | DRC | area (um2) |
-|---|---|---|---|---|---|---|---|---|
+Each row is a run that decided something; its record is the .rst file named in the last column. Timing is the flow's own estimate at the slow corner (setup) and the fast corner (hold), with 5% OCV and 30 ps of setup uncertainty, so it is not a sign-off figure. Area is the cell area without macros.
 
-No synthesis or layout run has been made yet.
+| run | commit | stage reached | WNS (ns) | TNS (ns) | hold (ns) | overflow | DRC | area (um2) | record |
+|---|---|---|---|---|---|---|---|---|---|
+| slice synthesis, SLICE_WORDS 8 and 4 | 3ab008a | synthesis | not timed | not timed | not timed | not run | not run | 2,907 (8), 2,460 (4) | synthesis.rst |
+| slice, 54.378 x 166.32 um | a6a3beb | clock tree | +0.0016 | 0 | +0.0081 | not run | not run | 3,491 at placement | anser_slice_place.rst |
+| top, slices 54.378 um wide | f6463df | placement | -0.0232 | -3.782 | -0.0114 (ideal clocks) | not run | not run | 6,055 at synthesis | anser_top_place.rst |
