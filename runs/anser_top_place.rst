@@ -6,14 +6,15 @@ slices as black boxes read from the slice's abstract and timing views, through
 the floorplan, scan stitching, global placement, legalization and setup
 repair. Timing below is the flow's own estimate at the slow corner (setup) and
 the fast corner (hold), with ideal clocks, placement parasitics, 5% OCV and
-30 ps of setup uncertainty. The slices are timed by the views that the slice
-flow wrote from its legal placement, and the metadata memories have a typical
-view only, so every figure here is an estimate.
+30 ps of setup uncertainty. In the last pass the slices are timed by the views
+that the slice flow wrote from the widened slice's clock tree stage, so their
+clock pins carry the slice's insertion delay. The metadata memories have a
+typical view only, so every figure here is an estimate.
 
 .. image:: anser_top_place.png
    :width: 800
 
-The picture shows the placed top with north up and the cell density as a heat
+The picture shows the placed top of pass 6 with north up and the cell density as a heat
 map. The four slices stand over the strip, the two west ones placed R0 and the
 two east ones mirrored, and the metadata memories form one block in the middle
 of the column. Single cells are too small to draw at this width.
@@ -63,31 +64,80 @@ change that was made before it.
      - -23.2 / -3,782
      - -11.4
      - 2.8%
+   * - 6
+     - slice widened to 59.832 um, its clock tree views
+     - -329.6 / -228,053
+     - +3.1 / 0
+     - +0.9
+     - 3.0%
 
-The last pass holds 41,873 cells (8,636 of them taps and end caps, 1,055 ties
-and 5,926 buffers) at 77.0% of the core, the four slices and five memories
-included. Global placement took 340 s and placement with repair 556 s. A
-second run of the final scripts from synthesis gave the same figures. The
-291 endpoints that still fail are all in the metadata controller except one
-column register of the ingress bus (-3.5 ps).
+Pass 6 reads the views of the slice after it was widened from 54.378 um
+(1,007 sites) to 59.832 um (1,108 sites), taken from a copy of the slice's
+clock tree views (``make top-place THREADS=4
+TOP_SLICE_VIEWS_DIR=build/anser_top/slice_views``). Synthesis gave the same
+netlist as before, because the slice is a black box there. The outline grew
+by four times the 5.454 um of extra slice width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass 5 (slice 54.378 um)
+     - Pass 6 (slice 59.832 um)
+   * - Outline (um)
+     - 357.264 x 175.5
+     - 379.350 x 175.5
+   * - Column (um)
+     - 113.6 wide
+     - 132.704 to 246.664 (113.96 wide)
+   * - L2 pins on the north edge (x, um)
+     - 141.0 to 216.3
+     - 154.4 to 225.6
+   * - Middle half of the north edge (x, um)
+     - 89.3 to 267.9
+     - 94.8 to 284.5
+   * - Placed cells
+     - 41,873
+     - 42,222
+   * - Buffers
+     - 5,926
+     - 6,273
+   * - Global WNS / TNS (ps)
+     - -301.3 / -217,018
+     - -329.6 / -228,053
+   * - Placed WNS / TNS (ps)
+     - -23.2 / -3,782
+     - +3.1 / 0
+   * - Hold WNS, ideal clocks (ps)
+     - -11.4
+     - +0.9
+   * - SLVT share
+     - 2.8%
+     - 3.0%
+   * - Utilization of the core
+     - 77.0%
+     - 78.3%
+   * - Run time, global / place (s)
+     - 340 / 556
+     - 390 / 440
+
+The 42,222 cells of pass 6 include 8,651 taps and end caps, 1,055 ties and
+6,273 buffers, and the utilization counts the four slices and five memories.
+The outline is 2.16 times as wide as tall. The slices stand 8.64 um above the
+south edge at x 3.024, 67.872, 251.664 and 316.512 um, with channels of 5.0 um
+between them and the column. The column width is sized from the synthesized
+cell area and the memories at 56% over the core height, as before, so only the
+slices moved. The L2 pins lie within the middle half of the north edge and
+the south pins run from x 157.9 to 221.5 um, centered on the column.
 
 .. code-block:: text
 
    stage            place
-   setup_wns_ps     -23.2
-   setup_tns_ps     -3782.0
-   hold_wns_ps      -11.4
-   slvt_share       0.028
-   utilization      0.7700
-
-The outline is 357.264 x 175.5 um. The slices stand 8.64 um above the south edge, on
-the M4, M5 and M6 tracks of the top, with channels of 5.05 um between them and
-the column. The column is 113.6 um wide, sized from the synthesized cell area
-and the memories at 56% over the core height. The L2 pins run from
-x 141.0 to 216.3 um on the north edge (its middle half is 89.3 to 267.9 um), and the
-south pins are centered on the column. The outer slices' unused feedthrough
-inputs each have a tie cell of their own beside the pin, 258 in the channel next
-to each outer slice and 268 in each die-edge margin.
+   setup_wns_ps     3.1
+   setup_tns_ps     0.0
+   hold_wns_ps      0.9
+   slvt_share       0.030
+   utilization      0.7830
 
 Synthesis gave 37,616 cells. Without the 2,714 buffers, the two tie cells, the
 four slices and the five memories, that is 34,891 logic cells, of which 11,764
@@ -116,16 +166,51 @@ enables and the write-back data register:
            20 cells (15 gates, 5 buffers), arrival 1061.8 ps, required 920.0 ps, slack -141.8 ps
    pass 5  u_md_cache.state_q[2] to u_md_cache.g_bank[0].u_data.u_macro/wd_in[59]
            22 cells (15 gates, 7 buffers), arrival 943.2 ps, required 920.0 ps, slack -23.2 ps
+   pass 6  u_md_cache.state_q[2] to u_md_cache.g_bank[3].u_data.u_macro/ce_in
+           26 cells (14 gates, 12 buffers), arrival 916.9 ps, required 920.0 ps, slack +3.1 ps
 
 The L2 valid inputs are the other RTL limit. ``l2a_valid`` arrives at 400 ps
 and passes eight gates of the dispatcher's reservation before it selects the
 data of 1,024 column registers (-121.3 ps with LVT and RVT). Setup repair with
 only LVT and RVT left 3,107 endpoints failing at -141.8 ps. Freeing SLVT for
 setup repair alone, with mapping and the slew repair still in LVT and RVT,
-brought the worst path to -1.9 ps in pass 3 and -23.2 ps in pass 5, at a
-SLVT share of under 3%. Passes 3 and 5 differ in the outline, the supply grid
-and a fresh synthesis run, and the path has no margin in either, so it is the
-one to shorten in the RTL.
+brought the worst path to -1.9 ps in pass 3, -23.2 ps in pass 5 and +3.1 ps in
+pass 6, at a SLVT share of 3% or less. Passes 3, 5 and 6 differ in the outline
+or the supply grid, and the worst paths have a few picoseconds of margin in
+any of them, so the metadata controller's state decode is still the path to
+shorten in the RTL. In pass 6 the worst path into each group of endpoints is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Cells after the start (buffers)
+     - Slack (ps)
+   * - ``u_md_cache.state_q[2]``
+     - ``g_bank[3]`` data bank ``ce_in``
+     - 26 (12)
+     - +3.1
+   * - ``u_md_cache.state_q[1]``
+     - ``u_md_cache.state_q[1]``
+     - 24 (9)
+     - +3.1
+   * - ``fab_ready``
+     - ``u_order_queue.wr_q[2]``
+     - 13 (5)
+     - +3.2
+   * - ``u_md_cache.state_q[2]``
+     - ``g_bank[0]`` data bank ``wd_in[47]``
+     - 26 (12)
+     - +5.1
+   * - ``u_md_cache.state_q[2]``
+     - ``md_req_data[58]`` register
+     - 27 (12)
+     - +6.3
+   * - ``l2a_valid``
+     - ``col_ing_data[875]`` register
+     - 12 (4)
+     - +9.7
 
 The CI check (``make ci-top-place``) failed twice on real faults of the
 floorplan. In pass 3 the core filled the die, so the lowest row's VSS rail lay
@@ -135,7 +220,7 @@ above the south edge. In pass 4 the memories' supplies came through M5 straps
 to the M7 straps, but both layers run vertically, so they never met, and 659
 M4 and 30 M5 shapes were left floating (PSM-0038, PSM-0069 on VDD and VSS).
 The memories' M4 bars are now joined directly from the M7 straps that cross
-them, and the check passes with both SDC files:
+them. In pass 6 the check passes with both SDC files:
 
 .. code-block:: text
 
@@ -150,8 +235,24 @@ them, and the check passes with both SDC files:
 Not checked
 -----------
 
-No clock tree was built, so hold is read with ideal clocks and has not been
-repaired. The scan chains are stitched by location but have not been shifted
-in simulation. Sign-off's early run judges the constraints, and its sdc check
-fails until the configuration gives the scan ports in ``func`` and all ports in
-``shift`` a port entry.
+No clock tree is built in this record, so hold is read with ideal clocks and
+has not been repaired. The scan chains are stitched by location but have not
+been shifted in simulation.
+
+Sign-off's early run on the pass 6 placement (``signoff run
+signoff/anser_top.toml --early build/anser_top/place.odb``) ended SIGNOFF
+PARTIAL, the best verdict of an early run, with lock, placement, exceptions,
+constrained and sdc passing:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 147 s
+   PASS  constrained  19 of 19 items passed, 148 s
+   PASS  sdc          21 of 21 items passed, 151 s
+   figures: timed_endpoints=52261 exceptions=20 excepted_endpoints=394 max_delays_ns=13
+
+That run read the slice's Liberty views from the folder that the sign-off
+configuration names, which still held the views of the 54.378 um slice. The
+early run judges constraints and taps, not slack, and both slices have the
+same ports, so the verdict does not depend on the width. The slack above is
+the flow's own, with the widened slice's views.

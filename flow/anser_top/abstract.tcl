@@ -9,7 +9,7 @@ set out_dir [lindex $argv 0]
 file mkdir $out_dir
 
 # outline and pins
-set width 54.378
+set width 59.832
 set height 166.32
 set pin_length 0.24
 set band_inset 1.0

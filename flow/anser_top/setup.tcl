@@ -21,7 +21,7 @@ set slvt_share_limit 0.35
 
 # slice views: the slice's own once written, else the stand-in
 set slice_master anser_slice
-set slice_views_dir build/anser_slice/views
+set slice_views_dir [expr {[info exists ::env(TOP_SLICE_VIEWS_DIR)] ? $::env(TOP_SLICE_VIEWS_DIR) : "build/anser_slice/views"}]
 set stand_in_dir $build_dir/abstract
 if {[file exists $slice_views_dir/anser_slice.lef] && [file exists $slice_views_dir/anser_slice_slow.lib]} {
   set slice_lef $slice_views_dir/anser_slice.lef

@@ -7,16 +7,20 @@ TOP_SDC := constraints/anser_top.sdc constraints/anser_top_shift.sdc
 
 # The slice's own views once they exist, else the stand-in from the plan.
 # The slice's views enter the key as plain files and never as prerequisites,
-# so that no top target starts a slice stage.
-TOP_SLICE_VIEWS = $(wildcard $(SLICE)/views/anser_slice.lef $(SLICE)/views/anser_slice_*.lib)
+# so that no top target starts a slice stage. Point TOP_SLICE_VIEWS_DIR at a
+# copy to keep the top on one set while the slice writes new ones.
+TOP_SLICE_VIEWS_DIR ?= $(SLICE)/views
+export TOP_SLICE_VIEWS_DIR
+TOP_SLICE_VIEWS = $(wildcard $(TOP_SLICE_VIEWS_DIR)/anser_slice.lef $(TOP_SLICE_VIEWS_DIR)/anser_slice_*.lib)
 TOP_STAND_IN := $(TOP)/abstract/anser_slice.lef $(TOP)/abstract/anser_slice.lib
 
-.PHONY: top-synth top-floorplan top-global top-place top-report top-picture ci-top-place clean-top
+.PHONY: top-synth top-floorplan top-global top-place top-clock top-report top-picture ci-top-place clean-top
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-global: $(TOP)/global.odb
 top-place: $(TOP)/place.odb
+top-clock: $(TOP)/clock.odb
 
 $(TOP)/abstract/anser_slice.lef $(TOP)/abstract/anser_slice.lib: flow/anser_top/abstract.tcl
 	tclsh flow/anser_top/abstract.tcl $(TOP)/abstract
@@ -45,8 +49,14 @@ $(TOP)/place.key: $(TOP)/global.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call run_stage,place,$(OPENROAD) flow/anser_top/place.tcl)
 
+$(TOP)/clock.key: $(TOP)/place.odb FORCE
+	$(call content_key,$(TOP)/place.key flow/anser_top/clock.tcl flow/lib/report.tcl $(TOP_SETUP))
+
+$(TOP)/clock.odb: $(TOP)/clock.key
+	$(call run_stage,clock,$(OPENROAD) flow/anser_top/clock.tcl)
+
 top-report: $(TOP)/place.odb
-	@for stage in global place; do echo "== $$stage"; cat $(TOP)/reports/$$stage.metrics; cat $(TOP)/logs/$$stage.time 2>/dev/null || true; done
+	@for stage in global place $(if $(wildcard $(TOP)/clock.odb),clock); do echo "== $$stage"; cat $(TOP)/reports/$$stage.metrics; cat $(TOP)/logs/$$stage.time 2>/dev/null || true; done
 
 # Draw the placed top for the run record
 top-picture: $(TOP)/place.odb
