@@ -44,8 +44,9 @@ SLICE_SETUP := flow/anser_slice/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl
 SLICE_SDC := constraints/anser_slice.sdc constraints/anser_slice_shift.sdc
 SLICE_CORNERS := slow fast typical
 
-# Views come from the stage named here, one corner a session
-SLICE_VIEW_STAGE ?= final
+# Views come from the stage named here, one corner a session. The clock
+# stage serves until the slice routes clean.
+SLICE_VIEW_STAGE ?= clock
 SLICE_VIEWS_DIR ?= $(SLICE)/views
 SLICE_VIEWS := $(SLICE_VIEWS_DIR)/anser_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS_DIR)/anser_slice_$(corner).lib)
 
@@ -190,6 +191,6 @@ ci-early: $(SLICE)/global.odb $(BUILD)/anser_top/synth.v
 
 ci-bench:
 	signoff run signoff/anser_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice
-	signoff run signoff/anser_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
+	signoff run signoff/anser_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
 
 ci: docs ci-bench fourstate ci-slice-place ci-top-place ci-early

@@ -59,10 +59,14 @@ set outline_height [expr {$slice_rows * $row_height}]
 expect {abs([um [$die dx]] - $outline_width) < 0.001 && abs([um [$die dy]] - $outline_height) < 0.001} \
   [format "outline %.3f x %.3f um, planned %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $outline_width $outline_height]
 
-# Check utilization: sized from synthesis, and as placed
+# Check utilization. The rule holds the placed cells, taps and macros to the
+# target. Global placement already holds all but the few cells that repair
+# adds at the place stage, so the rule applies to both databases. Later stages
+# add the clock tree and hold buffers and are held to the ceiling only.
+set stage [file rootname [file tail $database]]
 source [file dirname $database]/floorplan_numbers.tcl
 set sized [expr {($synth_cell_area + $synth_macro_area) / $core_area}]
-expect {abs($sized - $target_utilization) <= 0.005} [format "utilization at synthesis %.2f%% of the %.1f um2 core, target %.0f%%" [expr {100 * $sized}] $core_area [expr {100 * $target_utilization}]]
+expect {$sized <= $target_utilization + 0.005} [format "utilization at synthesis %.2f%% of the %.1f um2 core, at most %.0f%% before taps" [expr {100 * $sized}] $core_area [expr {100 * $target_utilization}]]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$chip getInsts] {
@@ -75,7 +79,12 @@ foreach inst [$chip getInsts] {
   }
 }
 set placed [expr {($cell_area + $macro_area) / $core_area}]
-expect {$placed <= 0.68} [format "utilization as placed %.2f%% (cells and taps %.1f um2, macros %.1f um2), ceiling 68%%" [expr {100 * $placed}] $cell_area $macro_area]
+set figure [format "utilization at stage %s %.2f%% (cells and taps %.1f um2, macros %.1f um2)" $stage [expr {100 * $placed}] $cell_area $macro_area]
+if {$stage in {global place}} {
+  expect {abs($placed - $target_utilization) <= 0.005} "$figure, target [format %.0f [expr {100 * $target_utilization}]]% within 0.5 points"
+} else {
+  expect {$placed <= 0.68} "$figure, ceiling 68%"
+}
 
 # Check the macro columns: raw buffer flush with the west core edge, compressed
 # buffer one channel further east, every macro turned to face the logic
@@ -138,7 +147,7 @@ if {$off_rows} {
 set strips 0
 foreach blockage [$chip getBlockages] {
   set box [$blockage getBBox]
-  set edge_strip [expr {abs([um [$box xMin]] - $logic_edge) < 0.5 || abs([um [$box xMax]] - [um [$core xMax]]) < 0.5}]
+  set edge_strip [expr {abs([um [$box xMin]] - $logic_edge) < 1.0 || abs([um [$box xMax]] - [um [$core xMax]]) < 1.0}]
   set in_band 0
   foreach band [list $ingress_band $egress_band] {
     if {abs([um [$box yMin]] - [lindex $band 0]) < 0.01 && abs([um [$box yMax]] - [lindex $band 1]) < 0.01} {

@@ -126,7 +126,6 @@ report_clock_skew
 # The delay cells are freed for hold repair only. Every register-file input
 # needs about 55 ps of hold, and plain buffers took four or five an input.
 repair_timing -setup -repair_tns 100
-set hold_margin 8
 set delay_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -201,17 +201,42 @@ foreach name $control position $positions {
 }
 
 # Keep repeater sites free along both ends of each feedthrough corridor:
-# at the macro columns' logic edge and along the east edge. The strips stop
-# short of the row-end caps, which the placement check rejects inside them.
+# at the macro columns' logic edge and along the east edge. The placement
+# check rejects a tap or row-end cap inside a strip, so each strip stops
+# short of the caps and moves clear of any tap that falls inside it. In the
+# rows beside the raw column alone, the last tap stands a few sites inside
+# the east strip.
 set cap_width [expr {double([[$db findMaster $tap_cell] getWidth]) / $dbu}]
+proc clear_of_taps {strip low high side} {
+  lassign $strip left right
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::tap_cell} continue
+    set box [$inst getBBox]
+    set tap_left [expr {double([$box xMin]) / $::dbu}]
+    set tap_right [expr {double([$box xMax]) / $::dbu}]
+    set tap_bottom [expr {double([$box yMin]) / $::dbu}]
+    set tap_top [expr {double([$box yMax]) / $::dbu}]
+    if {$tap_right <= $left || $tap_left >= $right || $tap_top <= $low || $tap_bottom >= $high} continue
+    set width [expr {$right - $left}]
+    if {$side eq "east"} {
+      set right $tap_left
+      set left [expr {$right - $width}]
+    } else {
+      set left $tap_right
+      set right [expr {$left + $width}]
+    }
+  }
+  return [list $left $right]
+}
 set logic_strip [list [expr {$logic_edge + $cap_width}] [expr {$logic_edge + $cap_width + $repeater_strip_width}]]
 set port_strip [list [expr {$core_right - $cap_width - $port_strip_width}] [expr {$core_right - $cap_width}]]
 foreach band [list $ingress_band $egress_band] {
   lassign $band low high
-  foreach strip [list $logic_strip $port_strip] {
+  set strips [list [clear_of_taps $logic_strip $low $high west] [clear_of_taps $port_strip $low $high east]]
+  foreach strip $strips {
     create_blockage -region [list [lindex $strip 0] $low [lindex $strip 1] $high] -max_density $repeater_strip_density
   }
-  puts [format "corridor %.2f to %.2f um, strips from x %.2f and %.2f um" $low $high [lindex $logic_strip 0] [lindex $port_strip 0]]
+  puts [format "corridor %.2f to %.2f um, strips from x %.2f to %.2f and %.2f to %.2f um" $low $high {*}[concat {*}$strips]]
 }
 
 # Record the sizing for the floorplan check

@@ -26,6 +26,7 @@ foreach inst [$chip getInsts] {
     ICG* { set kind clock_gate }
     BUF* - HB* { set kind buffer }
     TAPCELL* { set kind tap }
+    FILLER* { continue }
     default { set kind logic }
   }
   write_box $handle $kind [$inst getBBox]
@@ -55,7 +56,25 @@ foreach bterm [$chip getBTerms] {
     }
   }
 }
+
+# Add the signal wires of a routed stage
+set routed 0
+foreach net [$chip getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set routed 1
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia]} {
+      puts $handle "wire_[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
+  }
+}
 close $handle
 
-# Draw it
-puts [exec klayout -zz -r flow/anser_slice/picture.py -rd boxes=$boxes_file -rd png=$picture -rd width=800]
+# Draw it, with the wires beside the cells once the stage is routed
+if {$routed} {
+  puts [exec klayout -zz -r flow/anser_slice/route_picture.py -rd boxes=$boxes_file -rd png=$picture -rd width=800]
+} else {
+  puts [exec klayout -zz -r flow/anser_slice/picture.py -rd boxes=$boxes_file -rd png=$picture -rd width=800]
+}

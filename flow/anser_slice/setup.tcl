@@ -45,7 +45,7 @@ set target_utilization 0.56
 set row_height 0.27
 set site_width 0.054
 set site asap7sc7p5t
-set slice_sites 1007
+set slice_sites 1108
 set slice_rows 616
 set corridor_height 27.16
 
@@ -87,3 +87,12 @@ set min_routing_layer M2
 set max_routing_layer M6
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
+
+# repair
+set hold_margin 8
+
+# routing
+set route_layer_adjustment 0.25
+set route_layer_adjustments {}
+set route_end_iteration 64
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

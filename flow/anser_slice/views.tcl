@@ -6,20 +6,25 @@ source flow/lib/stage.tcl
 set_thread_count $threads
 set view $::env(VIEW)
 set stage $::env(VIEW_STAGE)
-file mkdir $build_dir/views
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
 
 # Write the abstract
 if {$view eq "lef"} {
   read_db $build_dir/$stage.odb
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$block.lef
   exit
 }
 
 # Load one corner only. With several loaded, every view would get the slow
 # corner's clock-to-output.
 load_stage $stage [list $view]
-set_wire_estimates
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_spef $build_dir/final.spef
+} else {
+  set_wire_estimates
+  estimate_parasitics -placement
+}
 set tree_built [expr {$stage ni {floorplan global place}}]
 if {$tree_built} {
   set ::clock_tree_built 1
@@ -44,5 +49,10 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model -library_name ${block}_$view -cell_name $block $build_dir/views/${block}_$view.lib
-puts "wrote $build_dir/views/${block}_$view.lib"
+# Annotate the routed parasitics again, since the output loads were set after the first read
+if {$stage eq "final"} {
+  read_spef $build_dir/final.spef
+}
+
+write_timing_model -library_name ${block}_$view -cell_name $block $views_dir/${block}_$view.lib
+puts "wrote $views_dir/${block}_$view.lib"

@@ -7,5 +7,6 @@ Each row is a run that decided something; its record is the .rst file named in t
 | slice synthesis, SLICE_WORDS 8 and 4 | 3ab008a | synthesis | not timed | not timed | not timed | not run | not run | 2,907 (8), 2,460 (4) | synthesis.rst |
 | slice, 54.378 x 166.32 um | a6a3beb | clock tree | +0.0016 | 0 | +0.0081 | not run | not run | 3,491 at placement | anser_slice_place.rst |
 | top, slices 54.378 um wide | f6463df | placement | -0.0232 | -3.782 | -0.0114 (ideal clocks) | not run | not run | 6,055 at synthesis | anser_top_place.rst |
-| top, slices 59.832 um wide | this commit | placement | +0.0031 | 0 | +0.0009 (ideal clocks) | not run | not run | 6,055 at synthesis | anser_top_place.rst |
-| top clock tree, first try | this commit | clock tree | -0.0791 | -6.978 | +0.0077 | not run | not run | cells 52,096 | anser_top_clock.rst |
+| top, slices 59.832 um wide | c0e52d1 | placement | +0.0031 | 0 | +0.0009 (ideal clocks) | not run | not run | 6,055 at synthesis | anser_top_place.rst |
+| top clock tree, first try | c0e52d1 | clock tree | -0.0791 | -6.978 | +0.0077 | not run | not run | cells 52,096 | anser_top_clock.rst |
+| slice, 59.832 x 166.32 um | this commit | global route (detailed route stopped) | +0.0009 | 0 | +0.0077 | 0 (global) | 10,444 at 90% of pass 2 | 3,491 at placement | anser_slice_route.rst |
