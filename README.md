@@ -8,33 +8,35 @@ The picture is the placed top (cell density, north up) from the run in runs/anse
 
 ## Status
 
-The RTL of both levels, the reference model, the self-checking testbench, the constraints of both levels and modes, and an own Tcl flow exist. The slice is placed with its clock tree, and the top is placed with four slice instances and the 37 memories. Routing, GDS and the full sign-off run have not been made at the top. Nothing is signed off: only `signoff run --only` and `--early` have been run, which can give at best SIGNOFF PARTIAL.
+The RTL of both levels, the reference model, the self-checking testbench, the constraints of both levels and modes, and an own Tcl flow exist. The slice (59.832 x 166.32 um) is placed, has its clock tree and is globally routed with no overflow, but its detailed route has not converged. The top (379.35 x 175.5 um) is placed with four slice instances and the 37 memories, from the slice's clock-stage views. No GDS exists and no full sign-off run has been made at either level. Nothing is signed off: only `signoff run --only` and `--early` have been run, which can give at best SIGNOFF PARTIAL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | line rate, lines of 64 bytes or less | at least 950 lines per 1,000 cycles | 969 | `signoff run --only lock,design,bench,coverage`, testbench `workload` |
 | line latency, worst slice position | at most 19 cycles | 16 | testbench `latency` |
-| slice setup slack at placement, slow corner | no worse than -50 ps | +3.6 ps (+1.6 ps after the clock tree) | runs/anser_slice_place.rst |
-| top setup slack at placement, slow corner | no worse than -50 ps | -23.2 ps | runs/anser_top_place.rst |
+| slice setup slack at placement, slow corner | no worse than -50 ps | +9.9 ps (+5.4 ps after the clock tree, +0.9 ps at global route) | runs/anser_slice_route.rst |
+| top setup slack at placement, slow corner | no worse than -50 ps | +3.1 ps | runs/anser_top_place.rst |
 | slice cells | about 25,000 (SLICE_WORDS chosen) | 22,260 at synthesis | runs/synthesis.rst |
 | top own cells | 32,000 planned, 48,000 in the synthesized netlist | 34,891 logic cells | runs/anser_top_place.rst |
-| slice utilization, placed cells and macros | 56% | 56.0% at 59.832 x 166.32 um | slice flow, place stage |
-| SLVT share | at most 35% per level | slice 0%, top 2.8% | placement reports |
+| slice utilization, placed cells and macros | 56% | 56.0% at 59.832 x 166.32 um | runs/anser_slice_route.rst |
+| SLVT share | at most 35% per level | slice 0%, top 3.0% | placement reports |
 | line coverage, branch coverage | 90% each | 100%, 99.7% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 28 of 30 (two draws), 20 of 20 | `signoff run --only mutants` |
 | static IR drop | 1% slice, 2% top | not run | |
 | core clock 1.0 GHz at sign-off | setup and hold, all modes and corners | not run | |
 
-Figures are from the commit that last changed this table; the run records name the commands.
+Figures are from commit e835172 and the runs it records; the run records name the commands. `make ci` passed on that commit in 12 minutes from an empty build folder.
 
 Closed:
 - The testbench passes under `signoff run --only lock,design,bench` at both levels (the slice is tested where it stands, by the top's testbench), with coverage and mutant bars met.
 - Both levels are placed within 50 ps of the 1.0 ns period at the slow corner, with scan flops, clock gates, 5% OCV and 30 ps uncertainty.
 
 Open:
-- Routing, GDS, views from the routed slice, and the full sign-off run at both levels.
+- The slice's detailed route: 16,630 violations after the first pass and 10,444 at 90% of the second, when the stage's time limit stopped it (runs/anser_slice_route.rst). Then GDS, views from the routed slice, and the full sign-off run at both levels.
+- The top's clock tree: the first try leaves -79.1 ps of setup slack, because the tree builder treats the 317 clock gates as macros and the column flops are clocked about 130 ps after the slice pins (runs/anser_top_clock.rst).
+- `signoff run --only function` on the slice fails gatesim: with the slices as the synthesized netlist and random flop values at the start, the testbench sees `l2a_ready` high at the second edge of the power-on core reset. The cause is not yet known.
 - Flat timing across the hierarchy, IR drop, scan shift simulation, and RTL freeze.
-- The top's worst paths start at the metadata controller's state register (22 cells to a data bank's write data). It meets the placement target but has no margin, so it should be shortened in the RTL before freeze.
+- The top's worst paths start at the metadata controller's state register (26 cells to a data bank's write data and enables). They meet the placement target with 3 ps to spare and fail by 14 ps after the first clock tree, so they should be shortened in the RTL before freeze.
 - Known weaknesses of the tests: three mutants survive that no port-level test within the specification can show (the core reset synchronizer's first stage never reset, a raw-buffer read enable stuck at 1, a tag-clear count bit stuck at 0); the four-state run does not fail when `md_req_ready` or `ahb_htrans` is driven to X, because RTL simulation takes an unknown `if` condition as false; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack, because the specification bounds it only from both sides.
 - The top's own logic (34,891 cells) is over the planned 32,000, within the 48,000 allowed in the synthesized netlist.
 
@@ -51,7 +53,7 @@ The project needs the `signoff` command, which is its sign-off, together with Yo
 
 ## Building
 
-`make slice` builds the slice from RTL through the clock tree and writes its views; `make top-place` builds the top through placement from the slice's views. Every stage saves a database under `build/` and reruns only when the content of its inputs changes. Thread counts are pinned with `THREADS` (default 4).
+`make slice-views` builds the slice from RTL through the clock tree and writes its views; `make slice` goes on through routing, fill and GDS, and stops today at detailed routing. `make top-place` builds the top through placement from the slice's views, and `make top-clock` adds its clock tree. Every stage saves a database under `build/` and reruns only when the content of its inputs changes. Thread counts are pinned with `THREADS` (default 4).
 
 ## Tests
 

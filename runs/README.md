@@ -9,4 +9,4 @@ Each row is a run that decided something; its record is the .rst file named in t
 | top, slices 54.378 um wide | f6463df | placement | -0.0232 | -3.782 | -0.0114 (ideal clocks) | not run | not run | 6,055 at synthesis | anser_top_place.rst |
 | top, slices 59.832 um wide | c0e52d1 | placement | +0.0031 | 0 | +0.0009 (ideal clocks) | not run | not run | 6,055 at synthesis | anser_top_place.rst |
 | top clock tree, first try | c0e52d1 | clock tree | -0.0791 | -6.978 | +0.0077 | not run | not run | cells 52,096 | anser_top_clock.rst |
-| slice, 59.832 x 166.32 um | this commit | global route (detailed route stopped) | +0.0009 | 0 | +0.0077 | 0 (global) | 10,444 at 90% of pass 2 | 3,491 at placement | anser_slice_route.rst |
+| slice, 59.832 x 166.32 um | e835172 | global route (detailed route stopped) | +0.0009 | 0 | +0.0077 | 0 (global) | 10,444 at 90% of pass 2 | 3,491 at placement | anser_slice_route.rst |
