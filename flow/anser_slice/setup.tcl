@@ -26,6 +26,9 @@ set clock_period_ps 1000
 # nor clock-to-output, setup, uncertainty and derates
 set mapping_delay_ps 600
 set rtl_top anser_slice
+set black_box_liberty {}
+set tie_low TIELOx1_ASAP7_75t_R
+set tie_high TIEHIx1_ASAP7_75t_R
 
 # constraints
 set sdc_func constraints/anser_slice.sdc

@@ -32,6 +32,7 @@ if {[file exists $slice_views_dir/anser_slice.lef] && [file exists $slice_views_
 }
 
 # synthesis
+set black_box_liberty [list [dict get $slice_liberty slow]]
 set rtl_top anser_top
 set mapping_delay_ps 600
 

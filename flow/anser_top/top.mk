@@ -26,10 +26,10 @@ $(TOP)/abstract/anser_slice.lef $(TOP)/abstract/anser_slice.lib: flow/anser_top/
 	tclsh flow/anser_top/abstract.tcl $(TOP)/abstract
 
 $(TOP)/synth.key: $(if $(TOP_SLICE_VIEWS),,$(TOP_STAND_IN)) FORCE
-	$(call content_key,$(TOP_RTL) $(or $(TOP_SLICE_VIEWS),$(TOP_STAND_IN)) flow/anser_top/synth.tcl flow/anser_top/setup.tcl flow/lib/kit.tcl)
+	$(call content_key,$(TOP_RTL) $(or $(TOP_SLICE_VIEWS),$(TOP_STAND_IN)) flow/synth/synth.tcl flow/anser_top/setup.tcl flow/lib/kit.tcl)
 
 $(TOP)/synth.v: $(TOP)/synth.key
-	$(call run_stage,synth,SYNTH_SOURCES="$(TOP_RTL)" SYNTH_NETLIST=$@ $(YOSYS) -c flow/anser_top/synth.tcl)
+	$(call run_stage,synth,BLOCK_SETUP=flow/anser_top/setup.tcl SYNTH_SOURCES="$(TOP_RTL)" SYNTH_NETLIST=$@ $(YOSYS) -c flow/synth/synth.tcl)
 
 $(TOP)/floorplan.key: $(TOP)/synth.v FORCE
 	$(call content_key,$(TOP)/synth.key flow/anser_top/floorplan.tcl flow/lib/pins.tcl $(TOP_SETUP))

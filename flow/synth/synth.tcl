@@ -5,8 +5,11 @@ source flow/lib/kit.tcl
 set sources $::env(SYNTH_SOURCES)
 set netlist $::env(SYNTH_NETLIST)
 
-# Read macros and cells as black boxes
-foreach file [kit_macro_liberty {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram_256x128}] {
+# Read hardened blocks, macros and cells as black boxes
+foreach file $black_box_liberty {
+  yosys read_liberty -lib $file
+}
+foreach file [kit_macro_liberty $macros] {
   yosys read_liberty -lib $file
 }
 foreach file [kit_cell_liberty slow $flavours] {
@@ -51,7 +54,7 @@ yosys abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $mapping_delay_p
 # Tie constants, buffer pass-through wires and clean up
 yosys splitnets
 yosys opt_clean -purge
-yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+yosys hilomap -singleton -hicell $tie_high H -locell $tie_low L
 yosys insbuf -buf BUFx2_ASAP7_75t_R A Y
 yosys opt_clean -purge
 
