@@ -550,14 +550,17 @@ back, 2.16 um apart (their 1.08 um halos). The block is 16.72 + 6.0 + 16.72 +
 2.16 + 16.72 = 58.32 um wide and 84.0 um tall. It is centered in the column,
 and its middle lies at the slices' middle height, snapped to 2.16 um.
 
-The column's width is set by area at the slices' 56%, over the top's core of
-646 rows (174.42 um):
+The column's width is set by area at 48%, over the top's core of 646 rows
+(174.42 um). Sized at the slice's 56%, the column's cells and memories covered
+66% of it after the clock tree, because scan, the tree and repair grew the
+cells by 30%, and the first detailed route still had 13,400 markers after its
+second pass (*Top route, first pass*). At 48% the same growth leaves about 57%.
 
 * macros: 4 x 16.72 x 42.0 + 16.72 x 84.0 = 4,213 um²
 * cells: every synthesized cell of the top after the scan swap, buffers and
   ties included, close to 6,900 um²
-* width: (cells + 4,213) / 0.56 / 174.42, rounded up to sites, which gave
-  113.6 um in *Top placement*
+* width: (cells + 4,213) / 0.48 / 174.42, rounded up to sites, which gives
+  132.2 um (113.6 um at 56% in *Top placement*)
 
 Of those cells, the 34,891 logic cells (11,764 flops and 317 clock gates among
 them) hold 6,055 um² at synthesis (*Top placement*). The pins do not set the
@@ -594,25 +597,25 @@ that the flow builds is the one reported in *Top placement*.
      - 67.83
      - 127.66
    * - center column
-     - 113.6
+     - 132.2
      - 132.66
-     - 246.26
+     - 264.86
    * - ``u_slice2``
      - 59.832
-     - 251.26
-     - 311.10
+     - 269.86
+     - 329.69
    * - ``u_slice3``
      - 59.832
-     - 316.10
-     - 375.93
+     - 334.69
+     - 394.52
    * - east margin
      - 3.0
-     - 375.93
-     - 378.93
+     - 394.52
+     - 397.52
 
-The outline is therefore about 378.9 x 175.5 um, 2.16 times as wide as tall.
+The outline is therefore about 397.5 x 175.5 um, 2.27 times as wide as tall.
 The slices stand from y 8.64 to 174.96 um. The middle half of the north edge
-runs from about x 94.7 to 284.2 um, so the L2 pins over the column lie within
+runs from about x 99.4 to 298.1 um, so the L2 pins over the column lie within
 it. Positions are snapped to the top's rows and sites. The outer slices'
 unused ``ftc_*`` inputs are tied off in the channel next to them and their
 unused ``fto_*`` inputs in the die-edge margin. Their feedthrough outputs stay
@@ -927,10 +930,10 @@ fixed at RTL freeze.
      - 6,055 um² of logic cells
      - as above
    * - column width
-     - 113.6 um
+     - 132.2 um
      - derived in `Center column and outline`_, built in *Top placement*
    * - outline
-     - about 378.9 x 175.5 um (estimate)
+     - 397.656 x 175.5 um
      - derived in `Center column and outline`_, built in *Top placement*
 
 The top holds far more cells than the specification's estimate of 16,000,

@@ -21,6 +21,23 @@ set_wire_rc -clock -layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# Drive the gated branches harder. Synthesis maps every clock gate to the
+# RVT ICGx2, which drives 30 to 60 um of wire to its gated tree's root. On
+# global-route parasitics that root's slew went from about 60 to 167 ps and
+# the gated flops came out up to 110 ps later than the tree was balanced for.
+# The LVT ICGx5 is 0.04 um2 larger. The gates are on the dont-use list, so
+# repair leaves the new size alone.
+set clock_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set resized_gates 0
+foreach inst [$chip getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $clock_gate_master} {
+    $inst swapMaster $clock_gate_master
+    incr resized_gates
+  }
+}
+puts "resized $resized_gates clock gates to [$clock_gate_master getName]"
+detailed_placement
+
 # Take the memories and the slices off the clock while the tree is built.
 # Left on, the builder puts them on one macro tree with the clock gates,
 # which it treats as macros too, and balances that tree against the slices'

@@ -68,10 +68,10 @@ set slice_height [um [[$db findMaster $slice_master] getHeight]]
 puts [format "column cells %.1f um2, memories %.1f um2, slice %.3f x %.3f um" $cell_area $memory_area $slice_width $slice_height]
 
 # Size the die: the strip under the slices, and a column wide enough for
-# its cells and memories at the target utilization over the core height
+# its cells and memories at the column's utilization over the core height
 set core_top [expr {ceil(($strip_height + $slice_height) / $row_height - 1e-6) * $row_height}]
 set die_height [expr {$core_top + $core_margin}]
-set column_width [expr {($cell_area + $memory_area) / $target_utilization / ($core_top - $core_margin)}]
+set column_width [expr {($cell_area + $memory_area) / $column_utilization / ($core_top - $core_margin)}]
 set column_width [expr {ceil($column_width / $site_width) * $site_width}]
 
 # Put each slice on the M5 track grid, the east ones mirrored, so that

@@ -58,11 +58,15 @@ repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_design.rpt
 
-# Skip setup and hold repair in this pass. On the routed clock nets the
-# gated branches arrive 15 to 110 ps later than the tree was balanced for,
-# and the 3,115 endpoints that then failed by up to 234 ps kept the repair in
-# its first pass for over 15 minutes. The tree has to be balanced on routed
-# clock parasitics first.
+# Repair setup, then hold, on the routed estimates. The last pass skipped
+# this: with the RVT ICGx2 gates and a stale reference register, 3,115
+# endpoints failed by up to 234 ps and setup repair made no progress for over
+# 15 minutes. The clock stage now drives the gated trees with ICGx5 and this
+# stage reads the constraints again after the estimate. The hold margin is
+# the clock stage's, and SLVT is freed for this repair as at the clock stage.
+unset_dont_use [get_lib_cells [kit_flavour_cells $restricted_flavours]]
+apply_dont_use $dont_use_cells
+repair_timing_at_global_route 8
 check_placement -verbose
 
 # Check antennas. The kit's technology LEF states no antenna rules, so a

@@ -55,7 +55,11 @@ set site_width 0.054
 set site asap7sc7p5t
 set edge_margin 3.0
 set slice_channel 5.0
-set target_utilization 0.56
+# The column is sized for its synthesized cells and memories at 48%. At the
+# slice's 56%, scan, the clock tree and repair grew the cells by 30%, so that
+# cells and memories covered 66% of the column after the tree, and the
+# detailed router still had 13,400 markers after its second pass.
+set column_utilization 0.48
 set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
 set slice_orientations {R0 R0 MY MY}
 
