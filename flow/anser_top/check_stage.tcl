@@ -5,17 +5,15 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/anser_top/stage.tcl
-source flow/anser_top/checks.tcl
 set_thread_count $threads
 set stage $::env(STAGE)
 set sdc $::env(SDC)
-set asynchronous_inputs {core_rst_n hresetn}
 
 # Load the stage with the slice's timing views
 load_top_stage $stage {slow}
 
 # Check constraints, macros and supplies
-set problems [check_top_constraints $sdc $build_dir/reports/${stage}_[file rootname [file tail $sdc]]_setup.rpt]
+set problems [check_constraints $sdc $build_dir/reports/${stage}_[file rootname [file tail $sdc]]_setup.rpt {core_rst_n hresetn}]
 incr problems [check_macros]
 incr problems [check_supplies [expr {$stage ni {floorplan global}}]]
 

@@ -1,7 +1,9 @@
 # Stage checks for CI
 
-# Read constraints and count names that match nothing and endpoints left unconstrained
-proc check_constraints {sdc report} {
+# Read constraints and count names that match nothing and endpoints left
+# unconstrained. Inputs bounded by set_max_delay alone, such as asynchronous
+# resets, may be listed to have no input delay.
+proc check_constraints {sdc report {undelayed_inputs {}}} {
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc} message]
   set text [sta::redirect_string_end]
@@ -20,25 +22,32 @@ proc check_constraints {sdc report} {
   # OpenSTA passes no rising edge through an ICG whose test enable is held at
   # 1, which leaves every register behind it unclocked in shift mode. Release
   # those pins for this check only, so that it sees what sign-off times.
-  set released 0
+  set held {}
   foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
     set test_enable [get_pins -of_objects $gate -filter "name == SE"]
     if {[sta::pin_sim_logic_value $test_enable] eq "1"} {
-      set_case_analysis 0 $test_enable
-      incr released
+      lappend held $test_enable
     }
   }
-  if {$released} {
-    puts "note: $released clock gates held open by their test enable are released for this check"
+  if {[llength $held]} {
+    suppress_message STA 1521
+    set_case_analysis 0 $held
+    puts "note: [llength $held] clock gates held open by their test enable are released for this check"
   }
 
   check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks > $report
   set handle [open $report]
   set lines [split [string trim [read $handle]] "\n"]
   close $handle
+  set listing ""
   foreach line $lines {
     if {[string match {Warning*} $line]} {
+      set listing [expr {[string match {*missing set_input_delay*} $line] ? "inputs" : "other"}]
+      if {$listing eq "inputs" && [llength $undelayed_inputs]} continue
       puts "FAIL $sdc: $line"
+      incr problems
+    } elseif {$listing eq "inputs" && [string trim $line] ni $undelayed_inputs} {
+      puts "FAIL $sdc: input [string trim $line] has no input delay"
       incr problems
     }
   }
