@@ -29,6 +29,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Hold every pin to the cells' 320 ps slew limit. The slices' timing views
+# state no limit on their inputs, so the strip nets into them went
+# unrepaired (361 ps at u_slice0/cfg_compress_en after placement).
+set_max_transition 320 [current_design]
+
 # budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

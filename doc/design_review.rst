@@ -9,7 +9,8 @@ interface specification were then fixed, and no limit was eased. Rows R1 to R12
 come from that first review and rows S1 to S6 from a second one of the revised
 plan. Rows P1 to P5 were found while the plan's sizes and budgets were derived. Rows
 G1 to G4 come from an independent review of a proposed power-grid change,
-which has not been adopted.
+which has not been adopted. Rows W1 to W5 come from an independent review of
+the wider center column, read on its floorplan and placement.
 
 Severity is high where data, order or configuration can be wrong, medium where
 a limit or a rate is missed, and low where the plan was inaccurate but the
@@ -404,6 +405,62 @@ follows the scale given above.
      - The plan is updated with the grid change, once G1 and G2 are mended,
        with the activity measured from the workload.
      - none yet
+   * - W1
+     - The README gave the top's outline as fixed at RTL freeze, 379.35 x
+       175.5 um. Sized at 48%, the column makes it 397.656 x 175.5 um
+       (69,788.6 um², 4.8% more, paid 16 times on the GPU), 2.27 times as
+       wide as tall. The cause holds: 13,058 of the 13,440 markers left after
+       the first detailed route's second pass lie in the column, 7,220 of them
+       above y 140 um and 3,074 below y 30 um, where the L2 ingress and
+       dispatcher and the collector stand.
+     - medium
+     - The top's outline is fixed again at the new size, with the reason in
+       the README and the plan. The specification fixes the slice's outline
+       at freeze for its 56%, and the slice is unchanged. Spreading only the
+       north and south bands at the old width was not tried.
+     - top detailed route (*Top route*), README
+   * - W2
+     - The plan's sizes table named *Top placement* for the new outline, whose
+       last pass built 379.35 um. The column was quoted as 132.2 um while the
+       flow builds 132.248 um (x 132.704 to 264.952 um), and the north edge's
+       middle half as x 99.4 to 298.1 um, not 99.41 to 298.24 um.
+     - low
+     - The plan quotes the built figures and names the route record.
+     - *Top route*
+   * - W3
+     - The bus plan gives the longest bus as about 105 um from register to
+       register. On the placed top ``u_slice1/ftc_egr_data[149]`` (127.6,
+       24.7 um) runs 140 um to ``u_collector.entry_data_q[3477]`` (251.1,
+       8.0 um), so the outer west slice's egress is at least 205 um long,
+       because the collector's entries for the west slices stand on the east
+       side of the column and the other way round. The budgets still hold:
+       the outer egress path has 513 ps of slack on placement estimates.
+     - low
+     - None in this pass. Keeping each slice pair's entries on its own side
+       of the column is the fix if routed or flat timing needs it.
+     - flat timing (``make flat-timing``)
+   * - W4
+     - One ``INVx3_ASAP7_75t_R`` drives ``cfg_compress_en`` of all four slices,
+       52.7 fF over 277 um of strip. After placement its slew is 361 ps at
+       ``u_slice0``, 341 ps at ``u_slice1`` and 310 ps at ``u_slice3``,
+       against the cells' 320 ps, and ``test_mode`` reaches 307 ps. Repair
+       never saw these pins, because the slice's timing views state no
+       maximum transition on their inputs.
+     - medium
+     - Both top constraint files hold every pin to 320 ps, so repair buffers
+       the strip nets.
+     - top placement and global route (``report_check_types -max_slew``),
+       sign-off electrical check
+   * - W5
+     - With the M9 offset fixed at 6.0 um, the wider die got 18 VDD straps
+       ending at x 377.2 um and 19 VSS straps ending at 395.6 um, so the east
+       20.5 um of the die, over ``u_slice3``, had no VDD strap or supply pin.
+       The placed top still read 0.88% on VDD and 0.84% on VSS, but the
+       slices' pins differed by up to 1.6 mV.
+     - low
+     - The M9 pairs are centered on the die from its width, so that each
+       net's last strap lies inside it.
+     - ``make measure-top`` (ir), sign-off ir check
 
 The other changes held in the cases that were worked. An idle line takes at
 most 16 cycles at every slice position, against 19. At SLICE_WORDS = 4 the

@@ -560,7 +560,8 @@ second pass (*Top route, first pass*). At 48% the same growth leaves about 57%.
 * cells: every synthesized cell of the top after the scan swap, buffers and
   ties included, close to 6,900 um²
 * width: (cells + 4,213) / 0.48 / 174.42, rounded up to sites, which gives
-  132.2 um (113.6 um at 56% in *Top placement*)
+  132.248 um, built from x 132.704 to 264.952 um (113.6 um at 56% in *Top
+  placement*)
 
 Of those cells, the 34,891 logic cells (11,764 flops and 317 clock gates among
 them) hold 6,055 um² at synthesis (*Top placement*). The pins do not set the
@@ -615,7 +616,7 @@ that the flow builds is the one reported in *Top placement*.
 
 The outline is therefore about 397.5 x 175.5 um, 2.27 times as wide as tall.
 The slices stand from y 8.64 to 174.96 um. The middle half of the north edge
-runs from about x 99.4 to 298.1 um, so the L2 pins over the column lie within
+runs from x 99.41 to 298.24 um, so the L2 pins over the column lie within
 it. Positions are snapped to the top's rows and sites. The outer slices'
 unused ``ftc_*`` inputs are tied off in the channel next to them and their
 unused ``fto_*`` inputs in the die-edge margin. Their feedthrough outputs stay
@@ -656,8 +657,8 @@ Power grid
    * - top
      - M8, M9
      - horizontal, vertical
-     - mesh (M8 at 10.8 um, M9 at 21.6 um), fed at points on the M9 straps
-       that stand for the chip grid
+     - mesh (M8 at 10.8 um, M9 at 21.6 um with its pairs centered on the
+       die), fed at points on the M9 straps that stand for the chip grid
 
 The static IR-drop limit of 3% per rail is shared, 1% inside a slice and 2% at
 the top, because the drops of the two levels add. The M6 straps stay out of the
@@ -930,11 +931,11 @@ fixed at RTL freeze.
      - 6,055 um² of logic cells
      - as above
    * - column width
-     - 132.2 um
-     - derived in `Center column and outline`_, built in *Top placement*
+     - 132.248 um
+     - derived in `Center column and outline`_, built in *Top route*
    * - outline
      - 397.656 x 175.5 um
-     - derived in `Center column and outline`_, built in *Top placement*
+     - derived in `Center column and outline`_, built in *Top route*
 
 The top holds far more cells than the specification's estimate of 16,000,
 because its logic maps to many small cells. It has fewer flops than the 15,000

@@ -5,6 +5,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/clock.tcl
+source flow/anser_top/balance.tcl
 source flow/anser_top/stage.tcl
 set_thread_count $threads
 
@@ -127,73 +128,8 @@ foreach side {west east} pair [list [lrange $slice_pins 0 1] [lrange $slice_pins
   insert_clock_buffer $clock_root_buffer clkbuf_strip_$side $x $strip_y $strip_net $pair
 }
 
-# Read the slices' own insertion, the midpoint of the view's shortest and
-# longest clock tree paths, at each corner
-set slice_insertion [dict create]
-foreach corner $timing_corners {
-  set handle [open [dict get $slice_liberty $corner]]
-  set text [read $handle]
-  close $handle
-  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> shortest]
-      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> longest]} {
-    error "no clock tree paths in [dict get $slice_liberty $corner]"
-  }
-  dict set slice_insertion $corner [expr {($shortest + $longest) / 2}]
-}
-
-# Compare, at each corner, the slices' registers (pin plus own insertion)
-# with the mean arrival at the column's registers, in ps. Positive means that
-# the slices are clocked early.
-proc slice_offsets {} {
-  estimate_parasitics -placement
-  set offsets [dict create]
-  foreach corner $::timing_corners {
-    set column [expr {[mean_clock_arrival core_clk $corner] / [sta::time_sta_ui 1e-12]}]
-    set sum 0.0
-    foreach slice $::slice_names {
-      set arrival [::clock_arrival::at_vertex [lindex [[get_pins $slice/core_clk] vertices] 0] rise 1]
-      set sum [expr {$sum + [dict get $arrival core_clk $corner] * 1e12}]
-    }
-    set slices [expr {$sum / [llength $::slice_names] + [dict get $::slice_insertion $corner]}]
-    dict set offsets $corner [expr {$column - $slices}]
-    puts [format "%s: column registers %.1f ps, slice registers %.1f ps" $corner $column $slices]
-  }
-  return $offsets
-}
-
-# Balance the slices against the column. Each step puts one more buffer
-# ahead of the side that is early at the corner furthest off, and a step
-# that leaves the worse corner no closer is taken back.
-set_propagated_clock [all_clocks]
-set offsets [slice_offsets]
-for {set step 1} {$step <= 8} {incr step} {
-  set worst 0.0
-  foreach value [dict values $offsets] {
-    if {abs($value) > abs($worst)} {
-      set worst $value
-    }
-  }
-  if {$worst > 0} {
-    set name clkbuf_strip_delay_$step
-    set strip_feed {}
-    foreach pin [clock_net_loads $port_net] {
-      if {[[$pin getInst] getName] ne "clkbuf_core_clk_port"} {
-        lappend strip_feed $pin
-      }
-    }
-    insert_clock_buffer $clock_root_buffer $name $strip_center $strip_y $port_net $strip_feed
-  } else {
-    set name clkbuf_core_clk_delay_$step
-    insert_clock_buffer $clock_root_buffer $name [$port_box xMin] $core_bottom $root_net [clock_net_loads $root_net]
-  }
-  set trial [slice_offsets]
-  if {[tcl::mathfunc::max {*}[lmap value [dict values $trial] {expr {abs($value)}}]] >= abs($worst)} {
-    remove_clock_buffer $name
-    break
-  }
-  set offsets $trial
-}
-set offsets [slice_offsets]
+# Balance the slices against the column on placement estimates
+balance_slices $clock_root_buffer -placement 8
 
 # Time the built tree and refit the port budgets to its mean arrival. The
 # wires are estimated first: read on stale parasitics, the budgets had

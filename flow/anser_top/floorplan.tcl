@@ -178,7 +178,14 @@ set m7_pitch [dict get $strap_m7 -pitch]
 set m7_offset [expr {fmod($bank_right + $bank_width + [lindex $macro_halo 0] + [dict get $strap_m7 -width] / 2, $m7_pitch)}]
 add_pdn_stripe -grid core -layer M7 {*}$strap_m7 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 {*}$strap_m8
-add_pdn_stripe -grid core -layer M9 {*}$strap_m9
+
+# Center the M9 pairs on the die, so that the last strap of each net lies
+# inside it. The offset is a strap's center. A fixed offset left the east 20 um of the die without VDD.
+set m9_pitch [dict get $strap_m9 -pitch]
+set m9_pair [expr {2 * [dict get $strap_m9 -width] + [dict get $strap_m9 -spacing]}]
+set m9_count [expr {int(($die_width - $m9_pair) / $m9_pitch)}]
+set m9_offset [expr {round((($die_width - $m9_count * $m9_pitch - $m9_pair) / 2 + [dict get $strap_m9 -width] / 2) * 1000) / 1000.0}]
+add_pdn_stripe -grid core -layer M9 {*}$strap_m9 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}

@@ -5,6 +5,8 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/route.tcl
+source flow/lib/clock.tcl
+source flow/anser_top/balance.tcl
 source flow/anser_top/stage.tcl
 set_thread_count $threads
 
@@ -51,6 +53,22 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_stage groute_initial
+write_db $build_dir/groute_initial.odb
+write_guides $build_dir/groute_initial.guide
+
+# Balance the slices against the column again on the routed clock nets. The
+# column's tree grows on its routed wires and the strip's short branch does
+# not, so on the first routed tree with ICGx5 gates the column-to-slice
+# paths failed by up to 306 ps.
+global_route -start_incremental
+balance_slices BUFx12f_ASAP7_75t_L -global_routing 16
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_balance.rpt
+estimate_parasitics -global_routing
+read_top_constraints
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
 
 # Repair slew and capacitance on the routed estimates
 global_route -start_incremental

@@ -89,7 +89,7 @@ set strap_m7 {-width 0.544 -spacing 0.256 -pitch 10.8}
 # M8 carries no signals, so its straps stand at the M7 pitch. That halves the
 # M7 runs between M8 crossings and reaches the rows along the north edge.
 set strap_m8 {-width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0}
-set strap_m9 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 6.0}
+set strap_m9 {-width 1.6 -spacing 1.6 -pitch 21.6}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

@@ -81,10 +81,11 @@ clean-top:
 # Routing, final views and GDS
 #
 
-.PHONY: top-groute top-route top-final top-gds top-handoff
+.PHONY: top-groute top-route top-eco top-final top-gds top-handoff
 
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -102,8 +103,17 @@ $(TOP)/route.odb: STAGE_TIMEOUT = 14400
 $(TOP)/route.odb: $(TOP)/route.key
 	$(call run_stage,route,$(OPENROAD) flow/anser_top/route.tcl)
 
-$(TOP)/final.key: $(TOP)/route.odb FORCE
-	$(call content_key,$(TOP)/route.key flow/anser_top/final.tcl flow/lib/route.tcl flow/lib/report.tcl $(TOP_SETUP))
+# Threshold swaps on the routed database, chosen on its extracted parasitics
+$(TOP)/eco.key: $(TOP)/route.odb FORCE
+	$(call content_key,$(TOP)/route.key flow/anser_top/extract.tcl flow/anser_top/eco_plan.tcl flow/anser_top/eco.tcl flow/lib/eco.tcl $(TOP_SETUP))
+
+$(TOP)/eco.odb: $(TOP)/eco.key
+	$(call run_stage,extract,$(OPENROAD) flow/anser_top/extract.tcl)
+	$(call run_stage,eco_plan,$(OPENROAD) flow/anser_top/eco_plan.tcl)
+	$(call run_stage,eco,$(OPENROAD) flow/anser_top/eco.tcl)
+
+$(TOP)/final.key: $(TOP)/eco.odb FORCE
+	$(call content_key,$(TOP)/eco.key flow/anser_top/final.tcl flow/lib/route.tcl flow/lib/report.tcl $(TOP_SETUP))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.key
 	$(call run_stage,final,$(OPENROAD) flow/anser_top/final.tcl)
