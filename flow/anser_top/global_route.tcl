@@ -5,8 +5,6 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/route.tcl
-source flow/lib/clock.tcl
-source flow/anser_top/balance.tcl
 source flow/anser_top/stage.tcl
 set_thread_count $threads
 
@@ -36,11 +34,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "took the non-default rule off $ndr_nets clock nets"
 
-# Route globally
+# Route globally, with layers assigned by wire resistance. Assigned by
+# congestion alone, long column nets stayed on M2 and M3 and detoured round
+# the north band, and setup on the routed estimates read -200 ps against
+# -50 ps.
 set route_layer_adjustment 0.25
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 pin_access
-global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt -congestion_iterations 50 -verbose
+global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt -congestion_iterations 50 -resistance_aware -verbose
 estimate_parasitics -global_routing
 
 # Read the constraints again on the routed parasitics. The port budgets count
@@ -53,22 +54,6 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_stage groute_initial
-write_db $build_dir/groute_initial.odb
-write_guides $build_dir/groute_initial.guide
-
-# Balance the slices against the column again on the routed clock nets. The
-# column's tree grows on its routed wires and the strip's short branch does
-# not, so on the first routed tree with ICGx5 gates the column-to-slice
-# paths failed by up to 306 ps.
-global_route -start_incremental
-balance_slices BUFx12f_ASAP7_75t_L -global_routing 16
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_balance.rpt
-estimate_parasitics -global_routing
-read_top_constraints
-set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
 
 # Repair slew and capacitance on the routed estimates
 global_route -start_incremental

@@ -96,7 +96,10 @@ set tap_distance 25
 # placement
 set min_routing_layer M2
 set max_routing_layer M7
-set place_density 0.62
+# At a density of 0.62 the column's logic packed into its north and south
+# bands and left the sides of the memory block empty, and global routes in
+# the north band detoured to three times their length.
+set place_density 0.50
 set port_buffer BUFx4_ASAP7_75t_R
 set tie_low TIELOx1_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_R
