@@ -46,7 +46,7 @@ SLICE_CORNERS := slow fast typical
 
 # The slice runs on a thread count of its own, pinned so that its stages
 # repeat exactly: detailed routing takes most of its time
-SLICE_THREADS ?= 8
+SLICE_THREADS ?= 6
 $(SLICE)/%: THREADS = $(SLICE_THREADS)
 
 # Views come from the stage named here, one corner a session
@@ -104,26 +104,26 @@ $(SLICE_VIEWS_DIR)/anser_slice_%.lib: $(SLICE_VIEWS_DIR)/views.key
 	$(call run_stage,views_$*,VIEW=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEWS_DIR=$(SLICE_VIEWS_DIR) $(OPENROAD) flow/anser_slice/views.tcl)
 
 $(SLICE)/clock.key: $(SLICE)/place.odb FORCE
-	$(call content_key,$(SLICE)/place.key flow/anser_slice/clock.tcl flow/lib/report.tcl $(SLICE_SETUP))
+	$(call content_key,$(SLICE)/place.key flow/anser_slice/clock.tcl flow/lib/clock.tcl flow/lib/report.tcl $(SLICE_SETUP))
 
 $(SLICE)/clock.odb: $(SLICE)/clock.key
 	$(call run_stage,clock,$(OPENROAD) flow/anser_slice/clock.tcl)
 
 $(SLICE)/groute.key: $(SLICE)/clock.odb FORCE
-	$(call content_key,$(SLICE)/clock.key flow/anser_slice/global_route.tcl flow/lib/report.tcl $(SLICE_SETUP))
+	$(call content_key,$(SLICE)/clock.key flow/anser_slice/global_route.tcl flow/lib/route.tcl flow/lib/report.tcl $(SLICE_SETUP))
 
 $(SLICE)/groute.odb: $(SLICE)/groute.key
 	$(call run_stage,groute,$(OPENROAD) flow/anser_slice/global_route.tcl)
 
 $(SLICE)/route.key: $(SLICE)/groute.odb FORCE
-	$(call content_key,$(SLICE)/groute.key flow/anser_slice/route.tcl $(SLICE_SETUP))
+	$(call content_key,$(SLICE)/groute.key flow/anser_slice/route.tcl flow/lib/route.tcl $(SLICE_SETUP))
 
 $(SLICE)/route.odb: STAGE_TIMEOUT = 10800
 $(SLICE)/route.odb: $(SLICE)/route.key
 	$(call run_stage,route,$(OPENROAD) flow/anser_slice/route.tcl)
 
 $(SLICE)/eco.key: $(SLICE)/route.odb FORCE
-	$(call content_key,$(SLICE)/route.key flow/anser_slice/extract.tcl flow/anser_slice/eco_plan.tcl flow/anser_slice/eco.tcl $(SLICE_SETUP))
+	$(call content_key,$(SLICE)/route.key flow/anser_slice/extract.tcl flow/anser_slice/eco_plan.tcl flow/anser_slice/eco.tcl flow/lib/eco.tcl $(SLICE_SETUP))
 
 $(SLICE)/eco.odb: $(SLICE)/eco.key
 	$(call run_stage,extract,$(OPENROAD) flow/anser_slice/extract.tcl)
@@ -131,7 +131,7 @@ $(SLICE)/eco.odb: $(SLICE)/eco.key
 	$(call run_stage,eco,$(OPENROAD) flow/anser_slice/eco.tcl)
 
 $(SLICE)/final.key: $(SLICE)/eco.odb FORCE
-	$(call content_key,$(SLICE)/eco.key flow/anser_slice/final.tcl flow/lib/report.tcl $(SLICE_SETUP))
+	$(call content_key,$(SLICE)/eco.key flow/anser_slice/final.tcl flow/lib/route.tcl flow/lib/report.tcl $(SLICE_SETUP))
 
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/final.key
 	$(call run_stage,final,$(OPENROAD) flow/anser_slice/final.tcl)

@@ -643,11 +643,14 @@ Power grid
    * - slice
      - M5
      - vertical
-     - straps over the whole slice
+     - 12 pairs over the whole slice at a 5.232 um pitch, the outer pairs
+       about 1 um inside the west and east edges
    * - slice
      - M6
      - horizontal
-     - straps between the corridor bands (y 27.16 to 139.16), supply pins
+     - pairs at a 5.4 um pitch between the corridor bands (y 27.16 to
+       139.16), two pairs in each band that stop short of the edges, supply
+       pins
    * - top
      - M7
      - vertical
@@ -661,14 +664,29 @@ Power grid
        die), fed at points on the M9 straps that stand for the chip grid
 
 The static IR-drop limit of 3% per rail is shared, 1% inside a slice and 2% at
-the top, because the drops of the two levels add. The M6 straps stay out of the
-corridor bands, whose pins take up to 63% of the M6 tracks, so the cells in the
-bands are fed through M5. The metadata memories' grid takes no halo, because the core
-grid drops its vias inside one and the rows beside the memories were then
-fed only from the block's far ends. Strap widths and pitches are set by IR
-runs at an input activity of 0.1, which the workload's own activity has not
-yet replaced. The macros add 12.0 mW per slice and 11.0 mW in
-the top (estimates).
+the top, because the drops of the two levels add. The metadata memories' grid
+takes no halo, because the core grid drops its vias inside one and the rows
+beside the memories were then fed only from the block's far ends. Strap widths
+and pitches are set by IR runs at an input activity of 0.1, which the
+workload's own activity has not yet replaced. The macros add 12.0 mW per slice
+and 11.0 mW in the top (estimates).
+
+Every M6 strap of the slice is a supply pin, so the cells in a corridor band
+are fed from the nearest M6 pair through the 0.12 um M5 straps. Without pairs
+in the bands that run is about 27 um at the south end and 30 um at the north
+end, and it set the slice's drop. Each band therefore holds two M6 pairs, which
+cut the run into an end overhang and two spans twice as long (pair centres at
+y 5.79, 16.82, 147.93 and 160.01 um). The band pins take up to 63% of the M6
+tracks, so the band pairs must not take tracks from them. The pairs stop 0.8 um
+short of the west and east edges, and the two pairs over the raw column stop
+0.8 um east of its halo, where the raw column leaves only M5 and M6 for the
+feedthroughs. The pins are then spread over every M6 track of the band, as
+without the pairs, and a wire on a pair's track leaves it within the 0.8 um.
+
+The outer M5 pairs stand about 1 um inside the edges, so that no row end hangs
+more than about 1 um of rail beyond a strap and no via stack lands next to the
+M4 feedthrough pins on the east edge. The floorplan stops when a supply wire or
+via pad stands closer to a signal pin than the layer's spacing.
 
 Bus plan
 --------

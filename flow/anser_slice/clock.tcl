@@ -4,6 +4,7 @@ source flow/anser_slice/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/lib/clock.tcl
 set_thread_count $threads
 
 # Load the placement
@@ -35,36 +36,12 @@ puts "took the clock pins of [dict size $macro_clocks] macros off the tree"
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# List the nets of a tree that drive flops
-proc leaf_nets {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 # Give each macro a clock buffer of its own at the logic edge, level with its
 # clock pins, fed from the net above the nearest leaf of its own net's tree.
 # Hung straight on a leaf, several macros shared one and were clocked 110 ps
 # late. A BUFx12f is needed because the two clock pins load it with 50 fF.
 source $build_dir/floorplan_numbers.tcl
 set dbu [$chip getDbUnitsPerMicron]
-set macro_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 dict for {macro pins} $macro_clocks {
   set pin_y 0
   foreach pin $pins {
@@ -76,7 +53,7 @@ dict for {macro pins} $macro_clocks {
   # Find the nearest leaf driver
   set best ""
   set distance inf
-  foreach leaf [leaf_nets [lindex $pins 0 1]] {
+  foreach leaf [register_leaf_nets [lindex $pins 0 1]] {
     foreach driver [$leaf getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [$driver getAvgXY] found driver_x driver_y
@@ -100,17 +77,7 @@ dict for {macro pins} $macro_clocks {
 
   # Insert the buffer
   set name "clkbuf_[string map {. _ [ _ ] _ \\ {}} [$macro getName]]"
-  set buffer [odb::dbInst_create $chip $macro_clock_buffer $name]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $chip ${name}_clk]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [lindex $pin 0] connect $net
-  }
-  puts [format "%s: buffer at %.2f %.2f um on %s" [$macro getName] [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}] [$best getName]]
+  insert_clock_buffer BUFx12f_ASAP7_75t_L $name $x $pin_y $best [lmap pin $pins {lindex $pin 0}]
 }
 
 # Time the built tree and refit the port budgets to its mean arrival
@@ -129,6 +96,12 @@ repair_timing -setup -repair_tns 100
 set delay_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Win back the setup that the hold buffers and their legalization cost,
+# keeping every hold buffer in place
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -187,16 +187,70 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the grid: rails on M1 and M2, straps on M5 over the whole slice and
-# on M6 between the corridor bands, supply pins on M6. The bands are left
-# without M6 straps because their pins take most of the M6 tracks there.
+# on M6 between the corridor bands, supply pins on M6
 set m6_pitch [dict get $strap_m6 -pitch]
+set m6_width [dict get $strap_m6 -width]
+set m6_spacing [dict get $strap_m6 -spacing]
+set m6_pair [expr {2 * $m6_width + $m6_spacing}]
 set m6_first [expr {$corridor_height + 0.5 - $core_bottom}]
-set m6_count [expr {int(($slice_height - 2 * $corridor_height - 1.0 - 2 * [dict get $strap_m6 -width] - [dict get $strap_m6 -spacing]) / $m6_pitch) + 1}]
+set m6_count [expr {int(($slice_height - 2 * $corridor_height - 1.0 - $m6_pair) / $m6_pitch) + 1}]
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 {*}$strap_m5
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6 -offset $m6_first -number_of_straps $m6_count
+
+# Add M6 pairs in each corridor band, so that the band's cells do not hang
+# on 27 um of M5. The pairs cut the M5 run from the core edge to the centre
+# of the nearest core pair into spans twice as long as the end overhang.
+set pair_centre [expr {($m6_width + $m6_spacing) / 2}]
+set south_run [expr {$m6_first + $pair_centre}]
+set north_run [expr {$core_height - $m6_first - ($m6_count - 1) * $m6_pitch - $pair_centre}]
+set band_pairs {}
+foreach side {south north} run [list $south_run $north_run] {
+  set step [expr {$run / ($band_strap_pairs + 0.5)}]
+  if {$side eq "south"} {
+    set lowest [expr {$core_bottom + $step / 2}]
+  } else {
+    set lowest [expr {$core_top - ($band_strap_pairs - 0.5) * $step}]
+  }
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $step \
+    -offset [expr {$lowest - $core_bottom - $pair_centre}] -number_of_straps $band_strap_pairs
+  for {set i 0} {$i < $band_strap_pairs} {incr i} {
+    lappend band_pairs [expr {$lowest + $i * $step}]
+  }
+}
+
+# Stop each band pair short of both edges, and of the raw column's halo where
+# the pair crosses that column, so that the edge pins keep every M6 track and
+# their wires have room to leave the track before the strap. pdngen has no
+# strap ends, so M6 obstructions cut the pairs and are removed after it.
+set raw_bottom inf
+set raw_top -inf
+set raw_right 0
+foreach inst [$chip getInsts] {
+  if {[[$inst getMaster] getName] ne $raw_macro} continue
+  set box [$inst getBBox]
+  set raw_bottom [expr {min($raw_bottom, double([$box yMin]) / $dbu)}]
+  set raw_top [expr {max($raw_top, double([$box yMax]) / $dbu)}]
+  set raw_right [expr {max($raw_right, double([$box xMax]) / $dbu)}]
+}
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set cuts {}
+foreach centre $band_pairs {
+  set low [expr {$centre - $m6_pair / 2 - $m6_spacing}]
+  set high [expr {$centre + $m6_pair / 2 + $m6_spacing}]
+  set west $band_strap_gap
+  if {$high > $raw_bottom && $low < $raw_top} {
+    set west [expr {$raw_right + [lindex $macro_halo 0] + $band_strap_gap}]
+  }
+  set east [expr {$slice_width - $band_strap_gap}]
+  lappend cuts [odb::dbObstruction_create $chip $m6_layer 0 [expr {round($low * $dbu)}] [expr {round($west * $dbu)}] [expr {round($high * $dbu)}]]
+  lappend cuts [odb::dbObstruction_create $chip $m6_layer [expr {round($east * $dbu)}] [expr {round($low * $dbu)}] [expr {round($slice_width * $dbu)}] [expr {round($high * $dbu)}]]
+  puts [format "band pair at y %.3f um from x %.3f to %.3f um" $centre $west $east]
+}
+
+# Join the layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -206,6 +260,9 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros \
   -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
+foreach cut $cuts {
+  odb::dbObstruction_destroy $cut
+}
 
 # Drop the pin shapes that pdngen adds where the M1 and M2 rails end on the
 # west and east edges. The top joins the slice on M6 only.
@@ -238,7 +295,12 @@ set egress [concat egr_valid egr_last egr_raw [port_bits {egr_bytes\[*}] [port_b
 # put each outer feedthrough pin at its twin's height on the west edge
 set ingress_band [list [expr {$slice_height - $corridor_height}] $slice_height]
 set egress_band [list 0.0 $corridor_height]
-set spans [supply_spans $own_bus_layer]
+set spans {}
+foreach span [supply_spans $own_bus_layer] {
+  if {[lindex $span 1] > $corridor_height && [lindex $span 0] < $slice_height - $corridor_height} {
+    lappend spans $span
+  }
+}
 set heights [spread_tracks $own_bus_layer [expr {[lindex $ingress_band 1] - $band_inset}] [expr {[lindex $ingress_band 0] + $band_inset}] [llength $ingress] $spans $pin_supply_clearance]
 foreach name $ingress height $heights {
   place_edge_pin $name $own_bus_layer east $height
@@ -274,6 +336,59 @@ set positions [spread_tracks $control_layer $control_start [expr {$control_start
 foreach name $control position $positions {
   place_edge_pin $name $control_layer south $position
 }
+
+# Stop on any supply wire or via pad closer to a signal pin than its
+# layer's spacing. The router cannot mend such a short, and it would show
+# only at sign-off. Pins lie on the die edges, so only shapes within a pin
+# length of an edge are compared.
+set die [$chip getDieArea]
+set edge_zone [expr {round(($pin_length + 0.1) * $dbu)}]
+set pin_boxes [dict create]
+foreach bterm [$chip getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set crowded 0
+foreach name {VDD VSS} {
+  foreach swire [[$chip findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMin] > [$die xMin] + $edge_zone && [$sbox xMax] < [$die xMax] - $edge_zone
+          && [$sbox yMin] > [$die yMin] + $edge_zone && [$sbox yMax] < [$die yMax] - $edge_zone} continue
+      set shapes {}
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        lassign [$sbox getViaXY] via_x via_y
+        foreach part [$via getBoxes] {
+          lappend shapes [list [$part getTechLayer] [expr {[$part xMin] + $via_x}] [expr {[$part yMin] + $via_y}] [expr {[$part xMax] + $via_x}] [expr {[$part yMax] + $via_y}]]
+        }
+      } else {
+        lappend shapes [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {![dict exists $pin_boxes [$layer getName]]} continue
+        set spacing [$layer getSpacing]
+        foreach pin [dict get $pin_boxes [$layer getName]] {
+          lassign $pin px0 py0 px1 py1
+          if {$x0 < $px1 + $spacing && $x1 > $px0 - $spacing && $y0 < $py1 + $spacing && $y1 > $py0 - $spacing} {
+            incr crowded
+          }
+        }
+      }
+    }
+  }
+}
+if {$crowded} {
+  error "$crowded supply shapes stand closer to a signal pin than the layer spacing"
+}
+puts "no supply shape within the layer spacing of a signal pin"
 
 # Keep repeater sites free along both ends of each feedthrough corridor:
 # at the macro columns' logic edge and along the east edge. The placement

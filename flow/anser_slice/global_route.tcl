@@ -4,6 +4,7 @@ source flow/anser_slice/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/lib/route.tcl
 set_thread_count $threads
 
 # Load the clock tree
@@ -25,29 +26,34 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and capacitance on the routed estimates
+# Repair slew and capacitance on the routed estimates, with a margin on
+# slew. Detailed routing lengthens the long scan connections between
+# branches by more than the estimate, and one SI pin at the end of such a
+# connection left 343 ps after routing against the Liberty limit of 320 ps.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_design.rpt
 
 # Repair setup, then hold, as after the tree
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
-unset_dont_use [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_timing.rpt
+repair_timing_at_global_route $hold_margin
 check_placement -verbose
+check_route_antennas groute
 
-# Check antennas. The kit's technology LEF states no antenna rules, so a
-# finding here means the rules were read from elsewhere.
-set antenna_nets [check_antennas -report_file $build_dir/reports/groute_antennas.rpt]
-puts "antenna check: $antenna_nets nets"
+# Report the worst scan input slew at the slow corner
+estimate_parasitics -global_routing
+set worst_slew 0
+set worst_pin ""
+foreach pin [get_pins -hierarchical */SI] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "worst scan input slew %.1f ps at %s" $worst_slew $worst_pin]
 
 # Report and save
-estimate_parasitics -global_routing
 report_stage groute
 write_guides $build_dir/groute.guide
 save_stage groute

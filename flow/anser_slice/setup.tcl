@@ -78,8 +78,14 @@ set repeater_strip_density 40
 # power grid
 set supply_pin_layer M6
 set rail_width 0.018
-set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+
+# Twelve M5 pairs whose outer ones stand about 1 um inside the west and east
+# edges. Their via stacks then stay clear of the edge pins, while no row end
+# hangs more than about 1 um of rail beyond a strap.
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.232 -offset 0.96}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4}
+set band_strap_pairs 2
+set band_strap_gap 0.8
 set macro_grid_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -92,6 +98,7 @@ set port_buffer BUFx4_ASAP7_75t_R
 
 # repair
 set hold_margin 8
+set slew_margin 20
 
 # routing
 set route_layer_adjustment 0.25
