@@ -61,15 +61,22 @@ repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_design.rpt
 
-# Repair setup, then hold, on the routed estimates. The last pass skipped
-# this: with the RVT ICGx2 gates and a stale reference register, 3,115
-# endpoints failed by up to 234 ps and setup repair made no progress for over
-# 15 minutes. The clock stage now drives the gated trees with ICGx5 and this
-# stage reads the constraints again after the estimate. The hold margin is
-# the clock stage's, and SLVT is freed for this repair as at the clock stage.
+# Repair setup, then hold, on the routed estimates, and route again from the
+# start. Incremental global routing inside the repair stopped with GRT-0229
+# (an edge's usage wrapped round to 65535) once layers were assigned by
+# resistance. The hold margin is the clock stage's, and SLVT is freed for
+# this repair as at the clock stage.
 unset_dont_use [get_lib_cells [kit_flavour_cells $restricted_flavours]]
 apply_dont_use $dont_use_cells
-repair_timing_at_global_route 8
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -congestion_report_file $build_dir/reports/groute_congestion_timing.rpt -congestion_iterations 50 -resistance_aware -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 check_placement -verbose
 
 # Check antennas. The kit's technology LEF states no antenna rules, so a
