@@ -17,3 +17,5 @@ Each row is a run that decided something; its record is the .rst file named in t
 | top, second clock tree | b0b0560 | clock tree | -0.0099 | -0.067 | +0.0078 | not run | not run | 8,939 | anser_top_clock.rst |
 | top, second clock tree, global route | this record's commit | global route, no timing repair | -0.2343 | not read | -0.0756 | 0 | not run | not read | anser_top_clock.rst |
 | top, first detailed route | c053a06 | detailed route, stopped after pass 1 | -0.2343 at global route | not read | -0.0756 at global route | 0 (global) | 13,440 after pass 1 | not read | anser_top_route.rst |
+| slice, M6 pairs in the corridor bands | 5295304 | final, GDS, full sign-off (OPEN: ir 1.07%) | +0.0116 (sign-off) | 0 | +0.0031 (sign-off) | 0 | 0 | 3,719 final | anser_slice_grid.rst |
+| top, column at 48%, ICGx5, resistance-aware global route | 1e3d9cd | global route | -0.0589 | not read | +0.0048 | 0 | not run | 8,936 after the tree | anser_top_route2.rst |
