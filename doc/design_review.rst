@@ -8,8 +8,10 @@ hazards. Each fault below comes with the case that shows it. The plan and the
 interface specification were then fixed, and no limit was eased. Rows R1 to R12
 come from that first review and rows S1 to S6 from a second one of the revised
 plan. Rows P1 to P5 were found while the plan's sizes and budgets were derived. Rows
-G1 to G4 come from an independent review of a proposed power-grid change,
-which has not been adopted. Rows W1 to W5 come from an independent review of
+G1 to G4 come from an independent review of a first try of a slice
+power-grid change, which was not adopted. Its second form, with the band
+straps stopped short of the edges, was adopted, and rows H1 to H5 come from
+an independent review of it. Rows W1 to W5 come from an independent review of
 the wider center column, read on its floorplan and placement.
 
 Severity is high where data, order or configuration can be wrong, medium where
@@ -405,6 +407,54 @@ follows the scale given above.
      - The plan is updated with the grid change, once G1 and G2 are mended,
        with the activity measured from the workload.
      - none yet
+   * - H1
+     - Sign-off charges each ``fakeregfile_64x64`` 6.72 mW (5.52 mW of
+       Liberty power at the workload plus the 1.2 mW estimate), and the
+       register files hold 56.1 of the slice's 65.4 mW. Each compressed file's
+       9.6 mA per rail enters through the two M5 straps per net over its
+       8.36 um width. The old grid already read 7.53 mV (1.08%) at
+       ``g_macro[1]``, and the new one reads 7.46 mV (1.07%).
+     - medium
+     - Not fixed in this pass. One more M5 pair over each register file,
+       2.616 um east of the existing one, read 0.61% in a trial on the final
+       database, with straps added after routing. It has to go into the
+       floorplan grid before routing, and sign-off has to confirm it.
+     - sign-off ``ir``
+   * - H2
+     - The slice's own IR measure replaces each macro's Liberty power by the
+       estimate (31.7 mW in all), while sign-off adds the estimate to it
+       (65.4 mW). The measure read 0.42% where sign-off read 1.07%, so the
+       margin that the grid trials kept for the measure had no basis.
+     - medium
+     - Not fixed in this pass. The measure has to count macro power as
+       sign-off does.
+     - ``make measure-slice`` against sign-off ``ir`` on one database
+   * - H3
+     - The top's measure gives each slice 33.9 mW. Counted as sign-off counts
+       it, the top draws 320.3 mW rather than 179.8 mW, and the drop on the
+       global route of 12:32 becomes 1.30% on VDD and 1.59% on VSS rather than
+       1.19% and 0.86%, still under 2%.
+     - low
+     - Quote the top's drop at sign-off's power once the top is built on the
+       new slice.
+     - ``make measure-top``, top sign-off ``ir``
+   * - H4
+     - The new slice abstract has four M6 supply shapes per net in the bands.
+       A top floorplan built on it joins every one of them at all four
+       positions (5 or 6 via stacks each). The stand-in abstract that CI
+       uses still draws supply pins only between the bands, and the top in
+       the build folder was built on the old views.
+     - low
+     - Update the stand-in abstract, and rebuild the top on the new views,
+       which its make keys will do.
+     - top floorplan supply check
+   * - H5
+     - The README, this table's introduction, the plan's macro power and the
+       pairs' gap (0.872 um as built, not 0.8 um) and the grid record's
+       power figures were left wrong.
+     - low
+     - Corrected, except the stand-in abstract (H4).
+     - document build
    * - W1
      - The README gave the top's outline as fixed at RTL freeze, 379.35 x
        175.5 um. Sized at 48%, the column makes it 397.656 x 175.5 um

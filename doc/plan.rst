@@ -668,8 +668,10 @@ the top, because the drops of the two levels add. The metadata memories' grid
 takes no halo, because the core grid drops its vias inside one and the rows
 beside the memories were then fed only from the block's far ends. Strap widths
 and pitches are set by IR runs at an input activity of 0.1, which the
-workload's own activity has not yet replaced. The macros add 12.0 mW per slice
-and 11.0 mW in the top (estimates).
+workload's own activity has not yet replaced. The macros' estimates add 12.0
+mW per slice and 11.0 mW in the top. Sign-off adds them to the macros' Liberty
+power, so that the register files draw 56.1 of a slice's 65.4 mW there
+(design review, row H1).
 
 Every M6 strap of the slice is a supply pin, so the cells in a corridor band
 are fed from the nearest M6 pair through the 0.12 um M5 straps. Without pairs
@@ -677,7 +679,7 @@ in the bands that run is about 27 um at the south end and 30 um at the north
 end, and it set the slice's drop. Each band therefore holds two M6 pairs, which
 cut the run into an end overhang and two spans twice as long (pair centres at
 y 5.79, 16.82, 147.93 and 160.01 um). The band pins take up to 63% of the M6
-tracks, so the band pairs must not take tracks from them. The pairs stop 0.8 um
+tracks, so the band pairs must not take tracks from them. The pairs stop 0.872 um
 short of the west and east edges, and the two pairs over the raw column stop
 0.8 um east of its halo, where the raw column leaves only M5 and M6 for the
 feedthroughs. The pins are then spread over every M6 track of the band, as

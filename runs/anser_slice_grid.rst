@@ -182,15 +182,14 @@ longer matched a miss, and that row is removed. In sign-off's voltage files
 the worst standard cell drops 4.18 mV on VDD and 4.08 mV on VSS (0.60% and
 0.58%, ``output4891`` at x 0.30 um, y 151.7 um in the north band). The drop
 over 1% is read at one compressed register file, which sign-off places at the
-macro's centre with its 1.2 mW estimate.
+macro's centre with its Liberty power and the 1.2 mW estimate, 6.72 mW in all.
 
 What failed or went unchecked
 -----------------------------
 
 * Static IR drop still fails at sign-off, at the register file, by 0.07
-  points. The feed of the register files' M4 supply bars from the M5 straps
-  was not examined, and the committed run's figure for the register files is
-  not known, because the bands hid it. The own measure does not show this
+  points. The old grid's run read 1.08% at the same register file, so the
+  bands hid it; its cause and a trial fix are in the design review, row H1. The own measure does not show this
   drop (0.42% on the final database), so its figures for the grid are no
   substitute for sign-off's.
 * Global route still needed 19 extra congestion iterations to reach zero

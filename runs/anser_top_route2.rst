@@ -89,8 +89,43 @@ global route the column's registers had a mean arrival of 415 ps at the slow
 corner against 377 ps for the slices' registers, and 255 against 247 ps at
 the fast corner.
 
+Detailed route
+--------------
+
+The detailed route converged steadily on this pass and was stopped in its
+ninth iteration, so that the work could land before the session's end. It
+wrote no database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations at its end
+     - 35,206
+     - 11,898
+     - 11,022
+     - 2,744
+     - 1,511
+     - 839
+     - 635
+     - 542
+
+The first pass, on the 379.35 um outline, stood at 13,440 after iteration 1
+and 13,412 halfway through iteration 2.
+
 Not done
 --------
+
+The top has no routed database, so its ECO stage, final database, GDS,
+sign-off run, flat timing, scan shift and port budgets were not run.
 
 The 38 ps by which the slices are clocked early at the slow corner on routed
 wires is not corrected. The second routing lost 59 ps against the repaired

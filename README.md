@@ -8,7 +8,7 @@ The picture is the routed slice after its ECO, north up, three times side by sid
 
 ## Status
 
-Nothing is signed off. The slice is routed, streamed to GDS and signed off in full: 26 checks pass, and its static IR drop is 1.07% on VDD against 1% (signoff/pending). The top has been rebuilt on a wider column and globally routed, and its detailed route is the next step; it has no routed database, GDS or sign-off run yet (runs/anser_top_route2.rst).
+Nothing is signed off. The slice is routed, streamed to GDS and signed off in full: 26 checks pass, and its static IR drop is 1.07% on VDD against 1% (signoff/pending). The top has been rebuilt on a wider column and globally routed. Its detailed route converged from 35,206 to 542 violations in eight iterations and was stopped in the ninth, so the top has no routed database, GDS or sign-off run yet (runs/anser_top_route2.rst).
 
 The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), placed at 55.79% of its core. The top was first fixed at 379.35 x 175.5 um, but its column then held 66% after the clock tree and its first detailed route did not converge, so it is fixed again at 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
 
@@ -22,13 +22,13 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 | top own cells | 32,000 planned, 48,000 in the synthesized netlist | 37,177 at synthesis | `make top-synth` |
 | slice utilization, placed cells and macros | 56% | 55.79% | `make measure-slice` |
 | plain channels between partitions | at most 10 um | 5.0 um between slices | top floorplan |
-| SLVT share | at most 35% per level | slice under 0.1%, top 0.7% after the clock tree | `make measure-slice`, top clock-stage report |
+| SLVT share | at most 35% per level | slice 1 cell, top 0.7% after the clock tree | `make measure-slice`, top clock-stage report |
 | static IR drop | 1% slice, 2% top | slice 1.07% VDD and 1.02% VSS (sign-off); top 0.88% VDD and 0.84% VSS on the placement of commit 8f18213, before the M9 pairs were centered (own measure, input activity 0.1) | slice sign-off, `ir`; `scripts/measure.sh top ir` with MEASURE_DB on that placement |
 | line coverage, branch coverage | 90% each | 100%, 99.75% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402 on the final netlist | `make scan-slice` |
 
-Slice figures are from its sign-off run on commit 5295304 (runs/signoff.csv), top figures from the runs of commit 1e3d9cd that runs/anser_top_route2.rst names. The top in the build folder was placed with the slice views of commit a3995e0, whose supply pins lie only between the corridor bands. `make ci` ran on commit 1e3d9cd from an empty build folder and an empty HOME.
+Slice figures are from its sign-off run on commit 5295304 (runs/signoff.csv), top figures from the runs of commit 1e3d9cd that runs/anser_top_route2.rst names. The top in the build folder was placed with the slice views of commit a3995e0, whose supply pins lie only between the corridor bands. `make ci` ran on commit 1e3d9cd from an empty build folder and an empty HOME with no failing step; its exit status was not kept. Later commits change only documents, run records and the pending list.
 
 Closed:
 - The testbench passes at both levels, with coverage and mutant bars met, and the four-state run passes.
@@ -37,10 +37,10 @@ Closed:
 - The scan chains of the final slice netlist shift a walking one, a walking zero and random bits through exactly their length.
 
 Open:
-- Slice IR drop: 1.07% on VDD and 1.02% on VSS against 1%, worst at the compressed register file `u_compressed_buffer.g_macro[1]`.
-- Top: detailed route, the ECO stage, GDS, the top's sign-off, flat timing, the top's scan shift, and the slice port budgets rebuilt from flat timing. The top must then be rebuilt on the slice of the new grid, whose abstract has supply pins in the corridor bands too.
+- Slice IR drop: 1.07% on VDD and 1.02% on VSS against 1%, worst at the compressed register file `u_compressed_buffer.g_macro[1]`, which sign-off charges 6.72 mW. One more M5 pair over each register file read 0.61% in a trial (doc/design_review.rst, row H1). The own IR measure counts macro power differently from sign-off and reads 0.42% (row H2).
+- Top: detailed route to zero violations, the ECO stage, GDS, the top's sign-off, flat timing, the top's scan shift, and the slice port budgets rebuilt from flat timing. The top must then be rebuilt on the slice of the new grid, whose abstract has supply pins in the corridor bands too.
 - Top timing on routed parasitics: setup -58.9 ps after the second global routing, and the slices are clocked 38 ps early at the slow corner against the column's mean.
-- Known weaknesses of the tests: four mutants survive that no port-level test within the specification can show (the core reset synchronizer's first stage never reset, because the specification bounds the first ready only from below; `egr_bytes` while `egr_valid` is low; a compressed-buffer read on a raw beat, whose data is never used; a tag-clear count bit); the metadata controller's look-ahead set read relies on no set being written in the cycles that it looks ahead, which no assertion checks; the four-state run does not fail when `md_req_ready` or `ahb_htrans` is X; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack. The own IR measure read 0.42% on the new slice where sign-off read 1.07%, so it misses the register files' drop.
+- Known weaknesses of the tests: four mutants survive that no port-level test within the specification can show (the core reset synchronizer's first stage never reset, because the specification bounds the first ready only from below; `egr_bytes` while `egr_valid` is low; a compressed-buffer read on a raw beat, whose data is never used; a tag-clear count bit); the metadata controller's look-ahead set read relies on no set being written in the cycles that it looks ahead, which no assertion checks; the four-state run does not fail when `md_req_ready` or `ahb_htrans` is X; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack.
 
 ## Documents
 
