@@ -4,7 +4,7 @@ Anser-CMP is a four-slice FP32 line compressor for a GPU's L2 write-back path, b
 
 ![Routed slice: cells, M2 and M3 wires, M4 to M6 wires](runs/anser_slice_route.png)
 
-The picture is the routed slice after its ECO, north up, three times side by side: the cells (flops green, logic blue, buffers orange, register files grey), the M2 and M3 wires, and the M4 to M6 wires (runs/anser_slice_detailed_route.rst).
+The picture is the routed slice of commit 5295304 after its ECO, north up, three times side by side: the cells (flops green, logic blue, buffers orange, register files grey), the M2 and M3 wires, and the M4 to M6 wires (runs/anser_slice_grid.rst).
 
 ## Status
 
