@@ -49,6 +49,12 @@ SLICE_CORNERS := slow fast typical
 SLICE_THREADS ?= 4
 $(SLICE)/%: THREADS = $(SLICE_THREADS)
 
+# Detailed routing gets a count of its own, pinned as well: the stages
+# before it keep theirs and so repeat the signed-off placement and tree
+# exactly, while the route runs on most of the machine's cores
+SLICE_ROUTE_THREADS ?= 12
+$(SLICE)/route.key $(SLICE)/route.odb: private THREADS = $(SLICE_ROUTE_THREADS)
+
 # Views come from the stage named here, one corner a session
 SLICE_VIEW_STAGE ?= final
 SLICE_VIEWS_DIR ?= $(SLICE)/views
