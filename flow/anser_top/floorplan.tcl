@@ -188,6 +188,10 @@ set m9_count [expr {int(($die_width - $m9_pair) / $m9_pitch)}]
 set m9_offset [expr {round((($die_width - $m9_count * $m9_pitch - $m9_pair) / 2 + [dict get $strap_m9 -width] / 2) * 1000) / 1000.0}]
 add_pdn_stripe -grid core -layer M9 {*}$strap_m9 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
+# The rail-to-strap stacks are two cuts wide. Filled across the whole M7
+# strap, their M3 landings closed every M3 track under the straps in the
+# north band, and the third pass's last detailed-route markers were M3
+# shorts against them.
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
