@@ -19,11 +19,6 @@ TOP_STAND_IN := $(TOP)/abstract/anser_slice.lef $(TOP)/abstract/anser_slice.lib
 TOP_THREADS ?= 10
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
-# Detailed routing of the top runs alone on the machine, on a pinned count
-# of its own
-TOP_ROUTE_THREADS ?= 14
-$(TOP)/route.key $(TOP)/route.odb: private THREADS = $(TOP_ROUTE_THREADS)
-
 .PHONY: top-synth top-floorplan top-global top-place top-clock top-report top-picture ci-top-place clean-top
 
 top-synth: $(TOP)/synth.v
