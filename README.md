@@ -56,7 +56,7 @@ The project needs the `signoff` command, which is its sign-off, together with Yo
 
 ## Building
 
-`make slice` builds the slice from RTL through placement, clock tree, routing, the ECO stage, fill and GDS, and writes its views from the final database, one corner a session. `make top-place`, `top-clock`, `top-groute`, `top-route`, `top-final` and `top-gds` build the top from the slice's views, and `slice-handoff` and `top-handoff` collect the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC). `make scan-slice`, `scan-top`, `measure-slice`, `measure-top` and `flat-timing` run the project's own checks. Every stage saves a database under `build/` and reruns only when the content of its inputs changes. Each level runs on a pinned thread count (`SLICE_THREADS` 4, `TOP_THREADS` 10), so that both fit the machine side by side. `make top-eco` chooses threshold swaps on the routed top's extracted parasitics and applies them without routing again.
+`make slice` builds the slice from RTL through placement, clock tree, routing, the ECO stage, fill and GDS, and writes its views from the final database, one corner a session. `make top-place`, `top-clock`, `top-groute`, `top-route`, `top-final` and `top-gds` build the top from the slice's views, and `slice-handoff` and `top-handoff` collect the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC). `make scan-slice`, `scan-top`, `measure-slice`, `measure-top` and `flat-timing` run the project's own checks. Every stage saves a database under `build/` and reruns only when the content of its inputs changes. Each level runs on a pinned thread count (`SLICE_THREADS` 4, `TOP_THREADS` 10), and the slice's detailed route on one of its own (`SLICE_ROUTE_THREADS` 12). The slice's detailed route gave the same markers in every iteration and the same sign-off figures on 12 threads as on 4. `make top-eco` chooses threshold swaps on the routed top's extracted parasitics and applies them without routing again.
 
 ## Tests
 
