@@ -143,9 +143,14 @@ set block_bottom [expr {round(($core_top + $strip_height - $block_height) / 2 / 
 set placements [list [list [lindex $tag 0] R0 $block_left $block_bottom]]
 set bank_left [expr {$block_left + $tag_width + $macro_pin_channel}]
 set bank_right [expr {$bank_left + $bank_width + 2 * [lindex $macro_halo 0]}]
-lappend placements [list [lindex $banks 0] R0 $bank_left [expr {$block_bottom + $bank_height}]]
+
+# Keep a gap of two halos between the stacked banks. Abutted, the lower bank's
+# M4 obstruction stood 48 nm from the upper bank's first read-data pin, and
+# the detailed route left a spacing marker at each of the two pins.
+set upper_bank_bottom [expr {$block_bottom + $bank_height + 2 * [lindex $macro_halo 1]}]
+lappend placements [list [lindex $banks 0] R0 $bank_left $upper_bank_bottom]
 lappend placements [list [lindex $banks 1] R0 $bank_left $block_bottom]
-lappend placements [list [lindex $banks 2] MY $bank_right [expr {$block_bottom + $bank_height}]]
+lappend placements [list [lindex $banks 2] MY $bank_right $upper_bank_bottom]
 lappend placements [list [lindex $banks 3] MY $bank_right $block_bottom]
 foreach placement $placements {
   lassign $placement name orientation x y
