@@ -144,10 +144,13 @@ set placements [list [list [lindex $tag 0] R0 $block_left $block_bottom]]
 set bank_left [expr {$block_left + $tag_width + $macro_pin_channel}]
 set bank_right [expr {$bank_left + $bank_width + 2 * [lindex $macro_halo 0]}]
 
-# Keep a gap of two halos between the stacked banks. Abutted, the lower bank's
-# M4 obstruction stood 48 nm from the upper bank's first read-data pin, and
-# the detailed route left a spacing marker at each of the two pins.
-set upper_bank_bottom [expr {$block_bottom + $bank_height + 2 * [lindex $macro_halo 1]}]
+# Keep a gap between the stacked banks. Abutted, the lower bank's M4
+# obstruction stood 48 nm from the upper bank's first read-data pin, and the
+# detailed route left a spacing marker at each of the two pins. The gap of
+# 2.16 um keeps the upper bank's M4 pins on their tracks (a multiple of
+# 0.048 um) and its edges on row boundaries.
+set bank_gap 2.16
+set upper_bank_bottom [expr {$block_bottom + $bank_height + $bank_gap}]
 lappend placements [list [lindex $banks 0] R0 $bank_left $upper_bank_bottom]
 lappend placements [list [lindex $banks 1] R0 $bank_left $block_bottom]
 lappend placements [list [lindex $banks 2] MY $bank_right $upper_bank_bottom]
