@@ -103,13 +103,22 @@ $(TOP)/route.odb: STAGE_TIMEOUT = 14400
 $(TOP)/route.odb: $(TOP)/route.key
 	$(call run_stage,route,$(OPENROAD) flow/anser_top/route.tcl)
 
-# Threshold swaps on the routed database, chosen on its extracted parasitics
+# Threshold swaps on the routed database, chosen on its extracted parasitics:
+# rounds for setup at the slow corner, each in a session of its own, the last
+# of which only measures, then swaps for hold at the fast corner
+TOP_ECO_ROUNDS ?= 4
 $(TOP)/eco.key: $(TOP)/route.odb FORCE
-	$(call content_key,$(TOP)/route.key flow/lib/extract.tcl flow/anser_top/eco_plan.tcl flow/anser_top/eco.tcl flow/lib/eco.tcl $(TOP_SETUP))
+	$(call content_key,$(TOP)/route.key flow/lib/extract.tcl flow/anser_top/eco_plan.tcl flow/anser_top/eco_hold.tcl flow/anser_top/eco.tcl flow/lib/eco.tcl $(TOP_SETUP))
 
 $(TOP)/eco.odb: $(TOP)/eco.key
 	$(call run_stage,extract,BLOCK_SETUP=flow/anser_top/setup.tcl $(OPENROAD) flow/lib/extract.tcl)
-	$(call run_stage,eco_plan,$(OPENROAD) flow/anser_top/eco_plan.tcl)
+	@for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  echo "running eco_plan round $$round, log in $(TOP)/logs/eco_plan_$$round.log"; \
+	  ECO_ROUND=$$round ECO_LAST_ROUND=$(TOP_ECO_ROUNDS) $(OPENROAD) flow/anser_top/eco_plan.tcl > $(TOP)/logs/eco_plan_$$round.log 2>&1 \
+	    || { tail -n 30 $(TOP)/logs/eco_plan_$$round.log; exit 1; }; \
+	  grep '^round' $(TOP)/logs/eco_plan_$$round.log; \
+	done
+	$(call run_stage,eco_hold,$(OPENROAD) flow/anser_top/eco_hold.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/anser_top/eco.tcl)
 
 $(TOP)/final.key: $(TOP)/eco.odb FORCE
