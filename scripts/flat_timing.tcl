@@ -20,10 +20,10 @@ proc require_file {path} {
   return $path
 }
 
-# Take a file, or the corner's file in a folder (CORNER.spef, as sign-off writes them)
+# Take a file, or the corner's file in a folder (SS.spef or FF.spef, as sign-off writes them)
 proc corner_file {path corner} {
   if {[file isdirectory $path]} {
-    set path [file join $path $corner.spef]
+    set path [file join $path [dict get {slow SS fast FF} $corner].spef]
   }
   return [require_file $path]
 }

@@ -75,9 +75,46 @@ reason = "scan flops are swapped in and stitched by the flow after global placem
 # asynchronous inputs and the register crossings
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through reset synchronizers"
+reason = "the core reset is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the bus releases HRESETn synchronously to hclk, so it clears the register block's hclk flops without a synchronizer; the constraints bound it to one hclk period as an asynchronous input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.ack"]
+modes = ["func"]
+reason = "four-phase request and acknowledge of the register handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset reaches hclk through the CORE_READY synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_index", "u_regs.hold_wdata", "u_regs.hold_write"]
+modes = ["func"]
+reason = "the request's index and write data are held in hclk until the acknowledge returns, and core_clk takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["ahb_hrdata"]
+modes = ["func"]
+reason = "the core holds the read data until the request falls, and hclk takes it on the synchronized acknowledge"
+
+# bus inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only word accesses are decoded, so the byte address is unused; NONSEQ and SEQ are told from IDLE and BUSY by HTRANS[1] alone; no writable register bit lies at write data bits 2, 3 or 10 to 31"
 
 [power]
-macro_mw = { fakeregfile_64x64 = 1.2, fakeregfile_128x64 = 1.8, fakeram_256x64 = 2.0, fakeram_256x128 = 3.0 }
+macro_mw = { fakeram_256x64 = 2.0, fakeram_256x128 = 3.0 }

@@ -56,7 +56,28 @@ foreach inst [$chip getInsts] {
 close $handle
 file rename -force $build_dir/eco_setup_slack.tsv.partial $build_dir/eco_setup_slack.tsv
 if {$wns >= $setup_target || $round >= $last_round} {
-  if {![file exists $swap_file]} { close [open $swap_file w] }
+
+  # Give the drivers of pins over the slew limit their fastest flavour. The
+  # repair's swaps leave these alone when the path has slack to spare.
+  with_output_to_variable slew_report { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {$inst ni $drivers} { lappend drivers $inst }
+    }
+  }
+  set handle [open $swap_file a]
+  foreach inst $drivers {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL fastest]} continue
+    $inst swapMaster [[ord::get_db] findMaster $fastest]
+    puts $handle [list [$inst getName] $fastest]
+    puts "$name [$inst getName] to $fastest for slew"
+  }
+  close $handle
+  report_check_types -max_slew -violators
   exit
 }
 
