@@ -23,3 +23,6 @@ Each row is a run that decided something; its record is the .rst file named in t
 | top, third pass, on the slice views of 5295304 | 148fc95 | detailed route, stopped in iteration 14 at 238 violations | -0.0710 at global route | -7.552 | +0.0032 | 0 (global) | 250 after iteration 13 | 8,948 at global route | anser_top_route3.rst |
 | top on the slice of 708dccb, global route | bc9ea58 | global route | -0.0958 | -15.519 | +0.0062 | 0 | not run | not read | anser_top_route3.rst |
 | top, M2-to-M7 via stacks of two cuts, on the slice of 708dccb | a214d1d | global route | -0.0695 | -11.801 | +0.0008 | 0 | not run | not read | anser_top_route3.rst |
+| slice rebuilt from an empty build folder, route on 12 threads | 706755c | final, GDS, full sign-off (PASS) | +0.0099 (sign-off) | 0 | +0.0039 (sign-off) | 0 | 0 | 3,720 final | anser_top_route4.rst |
+| top on the floorplan of a214d1d, routed | 66f8351 | detailed route, 2 markers left at the metadata banks' pins | -0.1259 extracted | -23.165 | not read | 0 (global) | 2 | not read | anser_top_route4.rst |
+| top, banks 2.16 um apart, ECO in rounds | a28b7d4 | final, GDS, full sign-off (FAIL: slack, electrical, in pending) | -0.0091 (sign-off) | -0.038 | -0.0013 (sign-off) | 0 | 0 | 8,997 final | anser_top_route4.rst |
