@@ -225,4 +225,73 @@ budgets. The full table is in ``build/flat/port_budgets_func.txt`` and
 Sign-off
 --------
 
-SIGNOFF_SECTION
+The first full sign-off run of the top, on commit 5466c70's ECO, failed
+six checks. Four were the configuration's: power and IR stopped on memory
+powers for register files that only the slices hold; the crossings check
+found ``hresetn`` listed under the reset scheme, although the register block
+uses it raw because the bus releases it synchronously, and no entry for the
+register handshake; and the structure check found 27 bus inputs that no
+register reads (the byte address, ``HTRANS[0]`` and write data bits 2, 3 and
+10 to 31). Commit a28b7d4 lists these with their reasons and takes each
+slice's power from its own run. It also gives the last ECO round its slew
+swaps, which took the slew misses at SS from 40 pins to 4.
+
+The second run, on the final top of commit a28b7d4 with
+``signoff run signoff/anser_top.toml --record``, is the one in
+runs/signoff.csv:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 24 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  crossings    8 of 8 items passed, 78 s
+   PASS  bench        14 of 14 items passed, 82 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  coverage     3 of 3 items passed, 93 s
+   PASS  grid         7 of 7 items passed, 117 s
+   PASS  parasitics   3 of 3 items passed, 324 s
+   FAIL  electrical   3 of 13 items passed, 324 s
+   PASS  placement    4 of 4 items passed, 325 s
+   FAIL  slack        35 of 42 items passed, 328 s
+   PASS  corners      11 of 11 items passed, 328 s
+   PASS  rtl          6 of 6 items passed, 360 s
+   PASS  gatesim      20 of 20 items passed, 363 s
+   PASS  macros       15 of 15 items passed, 414 s
+   PASS  mutants      2 of 2 items passed, 451 s
+   PASS  power        4 of 4 items passed, 472 s
+   PASS  lvs          7 of 7 items passed, 559 s
+   PASS  ir           2 of 2 items passed, 706 s
+   PASS  routing      6 of 6 items passed, 814 s
+   PASS  drc          3 of 3 items passed, 1102 s
+   PASS  clocks       16 of 16 items passed, 1332 s
+   PASS  exceptions   3 of 3 items passed, 1332 s
+   PASS  constrained  19 of 19 items passed, 1333 s
+   PASS  sdc          21 of 21 items passed, 1334 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL anser_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna
+
+Its figures: setup -9.1 ps at SS in func (11 of 25,371 endpoints, worst
+``fab_ready`` into the order queue's entry clock gate), hold -0.6 ps at SS
+and -1.3 ps at FF (``scan_in[67]``), power 305.4 mW with each slice at
+65.38 mW, static drop 1.394% (9.76 mV), 639,900 um of wire, 118,015 cells at
+both levels. The two failing checks stand in signoff/pending with their
+figures. The run started before those rows were written, so its verdict is
+FAIL, not OPEN, and no run with the rows in place was made.
+
+Not done
+--------
+
+No repair round that places buffers or larger cells and routes the touched
+nets again exists in the flow, so the last setup, hold, slew and capacitance
+misses stay open. The slice's sign-off configuration keeps the plan's port
+budgets. The tree's balance between the column's gated branches and its
+other registers, which costs the worst paths about 100 ps, was not examined.
+The slice's ECO stage still makes one round of swaps in one session.

@@ -27,6 +27,7 @@ anser_top,exceptions,20
 anser_top,hold_slack_ns,-0.001336
 anser_top,max_delays_ns,13
 anser_top,period_ns,1
+anser_top,power_mw,305.39
 anser_top,setup_slack_ns,-0.009095
 anser_top,synth_cells,37168
 anser_top,timed_endpoints,52297
