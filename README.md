@@ -28,12 +28,12 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 | slice utilization, placed cells and macros | 56% | 55.79% | `make measure-slice` |
 | plain channels between partitions | at most 10 um | 5.016 um between slices, 1.194 um from the inner slices to the metadata block | `make measure-top` |
 | SLVT share | at most 35% per level | slice 1 cell, top 1.8% at the final stage | `make measure-slice`, top final-stage report |
-| static IR drop | 1% slice, 2% top | slice 0.885% VDD and 0.881% VSS (sign-off); top 1.535% VDD and 1.395% VSS on the final top, each slice at its sign-off power (own measure), and sign-off's ir check passes | slice sign-off, `ir`; `make measure-top`; top sign-off, `ir` |
+| static IR drop | 1% slice, 2% top | slice 0.885% VDD and 0.881% VSS (sign-off); top 1.535% VDD and 1.395% VSS on the final top, each slice at its sign-off power (own measure), and 1.394% in the top's sign-off | slice sign-off, `ir`; `make measure-top`; top sign-off, `ir` |
 | line coverage, branch coverage | 90% each | 100%, 99.75% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (27,848 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-Slice figures are from its sign-off run on commit 708dccb, repeated on commit 706755c (runs/signoff.csv). Top figures are from the build of commit a28b7d4 on that slice: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists of the top's first sign-off run of that build (runs/anser_top_route4.rst). `make ci` passed (exit status 0) on commit f3b9c1d in a clean clone with an empty HOME.
+Slice figures are from its sign-off run on commit 708dccb, repeated on commit 706755c (runs/signoff.csv). Top figures are from the build of commit a28b7d4 on that slice: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists of the top's first sign-off run, whose ECO lacked the 7 slew swaps of commit a28b7d4 (runs/anser_top_route4.rst). `make ci` passed (exit status 0) on commit f3b9c1d in a clean clone with an empty HOME.
 
 Closed:
 - The testbench passes at both levels, with coverage and mutant bars met, and the four-state run passes.
