@@ -283,8 +283,9 @@ Its figures: setup -9.1 ps at SS in func (11 of 25,371 endpoints, worst
 and -1.3 ps at FF (``scan_in[67]``), power 305.4 mW with each slice at
 65.38 mW, static drop 1.394% (9.76 mV), 639,900 um of wire, 118,015 cells at
 both levels. The two failing checks stand in signoff/pending with their
-figures. The run started before those rows were written, so its verdict is
-FAIL, not OPEN, and no run with the rows in place was made.
+figures. That run started before those rows were written, so its verdict is
+FAIL. A third run on the same build with the rows in place ended with
+SIGNOFF OPEN: 27 passed, open slack and electrical, with the same figures.
 
 Not done
 --------

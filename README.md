@@ -12,7 +12,7 @@ The second picture is the final top of commit a28b7d4, north up, with its M4 to 
 
 ## Status
 
-The slice is signed off: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.885% against 1% (runs/anser_slice_rfpair.rst). Built again from an empty build folder on commit 706755c it repeats the figures of commit 708dccb exactly (runs/anser_top_route4.rst). The top is routed to zero markers, streamed to GDS with the slices' layouts, and has run its full sign-off, which fails only on timing and electrical items that stand in signoff/pending: setup -9.1 ps on 11 endpoints, hold -1.3 ps on one scan input, and 4 pins over the slew limit and 3 over the capacitance limit (runs/anser_top_route4.rst). Each of them needs a buffer or a larger cell with a routing pass, which the ECO stage does not make.
+The slice is signed off: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.885% against 1% (runs/anser_slice_rfpair.rst). Built again from an empty build folder on commit 706755c it repeats the figures of commit 708dccb exactly (runs/anser_top_route4.rst). The top is routed to zero markers, streamed to GDS with the slices' layouts, and has run its full sign-off, which ends SIGNOFF OPEN: 27 checks pass, and slack and electrical fail on items that stand in signoff/pending: setup -9.1 ps on 11 endpoints, hold -1.3 ps on one scan input, and 4 pins over the slew limit and 3 over the capacitance limit (runs/anser_top_route4.rst). Each of them needs a buffer or a larger cell with a routing pass, which the ECO stage does not make.
 
 The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), placed at 55.79% of its core. The top was first fixed at 379.35 x 175.5 um, but its column then held 66% after the clock tree and its first detailed route did not converge, so it is fixed again at 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
 
