@@ -81,11 +81,12 @@ clean-top:
 # Routing, final views and GDS
 #
 
-.PHONY: top-groute top-route top-eco top-final top-gds top-handoff
+.PHONY: top-groute top-route top-eco top-eco-route top-final top-gds top-handoff
 
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-eco-route: $(TOP)/eco_route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -121,8 +122,25 @@ $(TOP)/eco.odb: $(TOP)/eco.key
 	$(call run_stage,eco_hold,$(OPENROAD) flow/anser_top/eco_hold.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/anser_top/eco.tcl)
 
-$(TOP)/final.key: $(TOP)/eco.odb FORCE
-	$(call content_key,$(TOP)/eco.key flow/anser_top/final.tcl flow/lib/route.tcl flow/lib/report.tcl $(TOP_SETUP))
+# Repair rounds on the patched route: sizing and buffers on the extracted
+# parasitics, placed among the locked cells, and a detailed route of the
+# nets that they touched, extracted for the next round. A round with nothing
+# to mend ends them. The detailed route can stop on a pin without an access
+# point, one pin a try, up to TOP_ECO_ROUTE_TRIES tries a round.
+TOP_REPAIR_ROUNDS ?= 3
+TOP_ECO_ROUTE_TRIES ?= 12
+$(TOP)/eco_route.key: $(TOP)/eco.odb FORCE
+	$(call content_key,$(TOP)/eco.key flow/anser_top/eco_rounds.sh flow/anser_top/eco_repair.tcl flow/anser_top/eco_route.tcl flow/lib/route.tcl $(TOP_SETUP))
+
+$(TOP)/eco_route.odb: STAGE_TIMEOUT = 7200
+$(TOP)/eco_route.odb: $(TOP)/eco_route.key
+	@start=$$(date +%s); \
+	BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" ROUNDS=$(TOP_REPAIR_ROUNDS) TRIES=$(TOP_ECO_ROUTE_TRIES) \
+	  bash flow/anser_top/eco_rounds.sh; \
+	echo "eco_route took $$(( $$(date +%s) - start )) s" | tee $(TOP)/logs/eco_route.time
+
+$(TOP)/final.key: $(TOP)/eco_route.odb FORCE
+	$(call content_key,$(TOP)/eco_route.key flow/anser_top/final.tcl flow/lib/route.tcl flow/lib/report.tcl $(TOP_SETUP))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.key
 	$(call run_stage,final,$(OPENROAD) flow/anser_top/final.tcl)

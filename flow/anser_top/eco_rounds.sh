@@ -1,0 +1,51 @@
+#!/bin/bash
+# Repair rounds on the routed top: each round repairs on the last round's
+# extracted parasitics and routes the nets that it touched. The detailed
+# route stops with DRT-1231 on a pin that has no access point while its
+# net's wire stands, one pin a run, so each try names the pin that stopped
+# the last and routes its net again too. A round that finds nothing to mend
+# ends the rounds. The last route is copied to eco_route.odb.
+#
+# Environment: BUILD_DIR, OPENROAD (the command), ROUNDS, TRIES
+set -euo pipefail
+: "${BUILD_DIR:?}" "${OPENROAD:?}" "${ROUNDS:?}" "${TRIES:?}"
+logs=$BUILD_DIR/logs
+mkdir -p "$logs"
+rm -f "$BUILD_DIR"/eco_repair_*.clean "$BUILD_DIR"/eco_route_pins_*.txt "$BUILD_DIR/eco_route.odb"
+last=eco
+for round in $(seq 1 "$ROUNDS"); do
+  log=$logs/eco_repair_$round.log
+  echo "running eco_repair round $round, log in $log"
+  start=$(date +%s)
+  if ! ECO_ROUND=$round $OPENROAD flow/anser_top/eco_repair.tcl > "$log" 2>&1; then
+    tail -n 30 "$log"; exit 1
+  fi
+  echo "eco_repair round $round took $(( $(date +%s) - start )) s"
+  grep '^worst slack' "$log" || true
+  if [ -f "$BUILD_DIR/eco_repair_$round.clean" ]; then
+    echo "round $round: nothing to mend, $(cat "$BUILD_DIR/eco_repair_$round.clean")"
+    break
+  fi
+  routed=no
+  for try in $(seq 1 "$TRIES"); do
+    log=$logs/eco_route_${round}_$try.log
+    echo "running eco_route round $round try $try, log in $log"
+    start=$(date +%s)
+    if ECO_ROUND=$round $OPENROAD flow/anser_top/eco_route.tcl > "$log" 2>&1; then
+      echo "eco_route round $round took $(( $(date +%s) - start )) s in try $try"
+      routed=yes
+      break
+    fi
+    pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log" | head -n 1)
+    if [ -z "$pin" ]; then tail -n 30 "$log"; exit 1; fi
+    echo "try $try stopped on $pin without an access point"
+    echo "$pin" >> "$BUILD_DIR/eco_route_pins_$round.txt"
+  done
+  if [ "$routed" != yes ]; then
+    echo "eco_route round $round: no clean route in $TRIES tries"; exit 1
+  fi
+  last=eco_route_$round
+done
+cp "$BUILD_DIR/$last.odb" "$BUILD_DIR/eco_route.odb.partial"
+mv "$BUILD_DIR/eco_route.odb.partial" "$BUILD_DIR/eco_route.odb"
+echo "eco_route.odb is $last.odb"

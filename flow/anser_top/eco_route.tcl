@@ -1,0 +1,58 @@
+# Top repair ECO, detailed route of the nets that the repair changed
+
+source flow/anser_top/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/route.tcl
+set_thread_count $threads
+
+# Load the round's repaired database with its global route
+set round $::env(ECO_ROUND)
+read_db $build_dir/eco_repair_$round.odb
+read_guides $build_dir/eco_repair_$round.guide
+
+# The router stops with DRT-1231 on a pin without an access point, also on
+# nets that the repair left alone, while their wires stand. The stage's rule
+# collects those pins from the round's earlier tries; their nets' wires are
+# dropped too.
+set chip [ord::get_db_block]
+set pin_file $build_dir/eco_route_pins_$round.txt
+set pins {}
+if {[file exists $pin_file]} {
+  set handle [open $pin_file]
+  set pins [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+set dropped 0
+foreach name $pins {
+  if {$name eq ""} continue
+  set iterm [$chip findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "no pin $name in the repaired database"
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "dropped the wires of $dropped more nets for [llength $pins] pins without access"
+
+# Route in detail
+detailed_route -output_drc $build_dir/reports/eco_route_${round}_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
+set violations [detailed_route_num_drvs]
+set routed [design_is_routed]
+puts "router violations: $violations, all nets routed: $routed"
+if {$violations || !$routed} {
+  write_db $build_dir/eco_route_failed.odb
+  error "detailed route left $violations violations or open nets, see $build_dir/reports/eco_route_${round}_drc.rpt and $build_dir/eco_route_failed.odb"
+}
+check_route_antennas eco_route_$round
+save_stage eco_route_$round
+
+# Extract for the next round. The database is saved first, since extraction
+# drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/eco_route_$round.spef.partial
+file rename -force $build_dir/eco_route_$round.spef.partial $build_dir/eco_route_$round.spef
