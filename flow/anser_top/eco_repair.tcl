@@ -1,11 +1,4 @@
-# Top repair ECO on the routed database: sizing, buffers and placement
-
-# The threshold swaps leave a few misses that no swap can mend: setup paths
-# whose cells are SLVT already, a hold path whose only cell is an input
-# buffer, and pins over the slew and capacitance limits. This stage sizes and
-# buffers on the extracted parasitics, legalises only the cells that it adds
-# or changes, drops the wires of the nets whose pins it changed or moved, and
-# routes those globally. The next stage routes them in detail.
+# Top repair round, placement
 
 source flow/anser_top/setup.tcl
 source flow/lib/kit.tcl

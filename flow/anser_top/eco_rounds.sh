@@ -1,12 +1,6 @@
 #!/bin/bash
-# Repair rounds on the routed top: each round repairs on the last round's
-# extracted parasitics and routes the nets that it touched. The detailed
-# route stops with DRT-1231 on a pin that has no access point while its
-# net's wire stands, one pin a run, so each try names the pin that stopped
-# the last and routes its net again too. A round that finds nothing to mend
-# ends the rounds. The last route is copied to eco_route.odb.
-#
-# Environment: BUILD_DIR, OPENROAD (the command), ROUNDS, TRIES
+# Top repair rounds
+
 set -euo pipefail
 : "${BUILD_DIR:?}" "${OPENROAD:?}" "${ROUNDS:?}" "${TRIES:?}"
 logs=$BUILD_DIR/logs
@@ -26,6 +20,8 @@ for round in $(seq 1 "$ROUNDS"); do
     echo "round $round: nothing to mend, $(cat "$BUILD_DIR/eco_repair_$round.clean")"
     break
   fi
+  # Retry the route past pins without an access point. The router stops
+  # with DRT-1231 on one such pin a run, while its net's wire stands.
   routed=no
   for try in $(seq 1 "$TRIES"); do
     log=$logs/eco_route_${round}_$try.log
@@ -46,6 +42,8 @@ for round in $(seq 1 "$ROUNDS"); do
   fi
   last=eco_route_$round
 done
+
+# Keep the last round's route
 cp "$BUILD_DIR/$last.odb" "$BUILD_DIR/eco_route.odb.partial"
 mv "$BUILD_DIR/eco_route.odb.partial" "$BUILD_DIR/eco_route.odb"
 echo "eco_route.odb is $last.odb"

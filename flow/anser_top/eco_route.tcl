@@ -1,4 +1,4 @@
-# Top repair ECO, detailed route of the nets that the repair changed
+# Top repair round, detailed route
 
 source flow/anser_top/setup.tcl
 source flow/lib/kit.tcl
