@@ -8,11 +8,11 @@ The picture is the routed slice of commit 708dccb after its ECO, north up, three
 
 ![Routed top: M4 to M7 wires over the four slices and the column](runs/anser_top_route.png)
 
-The second picture is the final top of commit a28b7d4, north up, with its M4 to M7 wires: the four slices, the column between them with the metadata memories in its middle band, and the ports on the north and south edges (runs/anser_top_route4.rst).
+The second picture is the final top of commit 4339072, after its repair rounds, north up, with its M4 to M7 wires: the four slices, the column between them with the metadata memories in its middle band, and the ports on the north and south edges (runs/anser_top_repair.rst).
 
 ## Status
 
-The slice is signed off: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.885% against 1% (runs/anser_slice_rfpair.rst). Built again from an empty build folder on commit 706755c it repeats the figures of commit 708dccb exactly (runs/anser_top_route4.rst). The top is routed to zero markers, streamed to GDS with the slices' layouts, and has run its full sign-off, which ends SIGNOFF OPEN: 27 checks pass, and slack and electrical fail on items that stand in signoff/pending: setup -9.1 ps on 11 endpoints, hold -1.3 ps on one scan input, and 4 pins over the slew limit and 3 over the capacitance limit (runs/anser_top_route4.rst). Each of them needs a buffer or a larger cell with a routing pass, which the ECO stage does not make.
+The slice is signed off: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.885% against 1% (runs/anser_slice_rfpair.rst). Built again from an empty build folder on commit 706755c it repeats the figures of commit 708dccb exactly (runs/anser_top_route4.rst). The top is signed off too: routed to zero markers, repaired in two rounds on the routed database, streamed to GDS with the slices' layouts, and its full sign-off ends SIGNOFF PASS with all 29 checks, setup +2.1 ps and hold +4.0 ps (runs/anser_top_repair.rst). Flat timing across the hierarchy meets setup and hold in both modes.
 
 The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), placed at 55.79% of its core. The top was first fixed at 379.35 x 175.5 um, but its column then held 66% after the clock tree and its first detailed route did not converge, so it is fixed again at 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
 
@@ -21,19 +21,19 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 | line rate, lines of 64 bytes or less | at least 950 lines per 1,000 cycles | 969 | testbench `workload` (`signoff run --only bench`) |
 | line latency, worst slice position | at most 19 cycles | 16 | testbench `latency` |
 | slice timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +9.9 ps, hold +3.9 ps | slice sign-off (runs/anser_slice_rfpair.rst) |
-| top timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup -9.1 ps (11 endpoints), hold -1.3 ps (one endpoint), both open | top sign-off (runs/anser_top_route4.rst) |
-| flat timing, top with four slices, extracted | setup and hold met | func setup -40.3 ps (core reset release into the slices), hold -12.2 ps at SS and -3.3 ps at FF (`scan_in[67]`), feedthrough buses met | `make flat-timing` (runs/anser_top_route4.rst) |
+| top timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +2.1 ps, hold +4.0 ps | top sign-off (runs/anser_top_repair.rst) |
+| flat timing, top with four slices, extracted | setup and hold met | func setup +2.5 ps, core reset into the slices +25.0 ps, hold +10.9 ps at SS and +3.9 ps at FF, shift hold +16.5 ps and +3.9 ps | `make flat-timing` (runs/anser_top_repair.rst) |
 | slice cells | about 25,000 | 22,252 at synthesis | slice sign-off, `size` |
 | top own cells | 32,000 planned, 48,000 in the synthesized netlist | 37,177 at synthesis | `make top-synth` |
 | slice utilization, placed cells and macros | 56% | 55.79% | `make measure-slice` |
 | plain channels between partitions | at most 10 um | 5.016 um between slices, 1.194 um from the inner slices to the metadata block | `make measure-top` |
-| SLVT share | at most 35% per level | slice 1 cell, top 1.8% at the final stage | `make measure-slice`, top final-stage report |
-| static IR drop | 1% slice, 2% top | slice 0.885% VDD and 0.881% VSS (sign-off); top 1.535% VDD and 1.395% VSS on the final top, each slice at its sign-off power (own measure), and 1.394% in the top's sign-off | slice sign-off, `ir`; `make measure-top`; top sign-off, `ir` |
+| SLVT share | at most 35% per level | slice 1 cell, top 1.92% (985 of 51,383 cells) | `make measure-slice`, `make measure-top` |
+| static IR drop | 1% slice, 2% top | slice 0.885% VDD and 0.881% VSS (sign-off); top 1.136% VDD and 1.395% VSS on the final top, each slice at its sign-off power (own measure), and 1.394% in the top's sign-off | slice sign-off, `ir`; `make measure-top`; top sign-off, `ir` |
 | line coverage, branch coverage | 90% each | 100%, 99.75% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (27,848 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-Slice figures are from its sign-off run on commit 708dccb, repeated on commit 706755c (runs/signoff.csv). Top figures are from the build of commit a28b7d4 on that slice: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists of the top's first sign-off run, whose ECO lacked the 7 slew swaps of commit a28b7d4 (runs/anser_top_route4.rst). `make ci` passed (exit status 0) on commit f3b9c1d in a clean clone with an empty HOME.
+Slice figures are from its sign-off run on commit 708dccb, repeated on commit 706755c (runs/signoff.csv). Top figures are from the build of commit 4339072 on that slice: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists and parasitics of that sign-off run (runs/anser_top_repair.rst). `make ci` passed (exit status 0) on commit f3b9c1d in a clean clone with an empty HOME.
 
 Closed:
 - The testbench passes at both levels, with coverage and mutant bars met, and the four-state run passes.
@@ -42,12 +42,14 @@ Closed:
 - The own IR measure counts power as sign-off does, and on the same slice database it reads sign-off's drop to within 0.003 points.
 - The metadata controller's look-ahead set read is checked by an assertion over the ten bench runs (`make lookahead`, 11,073 cycles).
 - The scan chains of the final slice netlist shift a walking one, a walking zero and random bits through exactly their length.
-- The top is routed to zero markers (22 iterations, 4,626 s on 10 threads) and streamed to GDS with the slices' layouts. Its sign-off passes routing, DRC, LVS, crossings, structure, equivalence, gate-level simulation, power and IR drop, and its 72 scan chains shift through their length on the final netlists.
+- The top is routed to zero markers (22 iterations, 4,626 s on 10 threads), repaired in two rounds whose detailed routes also end at zero markers, and streamed to GDS with the slices' layouts. Its full sign-off passes, and its 72 scan chains shift through their length on the final netlists.
 - The ECO stage chooses threshold swaps in rounds, each measured on the extracted parasitics, and slows drivers for hold. On the routed top it took setup from -237.6 ps to -8.5 ps with 566 swaps to SLVT.
+- The top's repair rounds place buffers, larger cells and a delay cell among the locked cells and route the touched nets again. Two rounds (106 cells) cleared the last setup, hold, slew and capacitance misses, and the top is signed off (SIGNOFF PASS, 29 checks).
+- Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included.
 
 Open:
-- Top timing and electrical items, each in signoff/pending: setup -9.1 ps on 11 endpoints (fab_ready into the order queue's clock gates), hold -1.3 ps on `scan_in[67]` into `col_ing_data[461]`, 4 pins over the slew limit and 3 over the capacitance limit. They need a repair round on the routed database that places buffers or larger cells and routes the touched nets again, which the flow does not have yet.
-- Flat timing misses setup by 40.3 ps on the core reset's release into the slices (the core reset budget of 400 ps is used to 468 ps) and hold by 12.2 ps on `scan_in[67]`. The slice port budgets rebuilt from it are recorded in runs/anser_top_route4.rst, and five late budgets are overrun there. The slice's sign-off configuration still carries the plan's budgets.
+- The slice port budgets rebuilt from flat timing overrun the plan's in places (the core reset uses 402 ps of 400 ps, and `ftc_ing`, `cfg`, scan in and scan out are over), while the slice's constraints and sign-off configuration keep the plan's budgets (signoff/pending, runs/anser_top_repair.rst).
+- The repair rounds have known weaknesses, listed in runs/anser_top_repair.rst: nothing measures the last round when every round repairs, a round judges only func at SS and FF, and the round and try counts are not in the stage's key.
 - The top's timing on global-route parasitics does not foretell the routed timing (-69.5 ps against -125.9 ps on one floorplan, -202.2 ps against -237.6 ps on the next), and its capture flops in the column are clocked up to 100 ps before their launch flops on the worst paths. The tree's balance of the gated column branches is not examined yet.
 - The slice's ECO stage still makes one round of swaps in one session, which can read setup too well on nets that it touched. Its sign-off figures stand, because sign-off extracts afresh.
 - Known weaknesses of the tests: four mutants survive that no port-level test within the specification can show (the core reset synchronizer's first stage never reset, because the specification bounds the first ready only from below; `egr_bytes` while `egr_valid` is low; a compressed-buffer read on a raw beat, whose data is never used; a tag-clear count bit); the assertion on the metadata controller's look-ahead set read (`make lookahead`, in every cycle in which a victim choice or a flush scan uses it, over all ten bench runs) is bound into the RTL outside sign-off and is absent from the mutant and gate-level runs, and it compares the read with the set's own flops, which leaves a wrong update of those flops to the scoreboard; the four-state run does not fail when `md_req_ready` or `ahb_htrans` is X; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack.
@@ -65,7 +67,7 @@ The project needs the `signoff` command, which is its sign-off, together with Yo
 
 ## Building
 
-`make slice` builds the slice from RTL through placement, clock tree, routing, the ECO stage, fill and GDS, and writes its views from the final database, one corner a session. `make top-place`, `top-clock`, `top-groute`, `top-route`, `top-final` and `top-gds` build the top from the slice's views, and `slice-handoff` and `top-handoff` collect the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC). `make scan-slice`, `scan-top`, `measure-slice`, `measure-top` and `flat-timing` run the project's own checks. Every stage saves a database under `build/` and reruns only when the content of its inputs changes. Each level runs on a pinned thread count (`SLICE_THREADS` 4, `TOP_THREADS` 10), and the slice's detailed route on one of its own (`SLICE_ROUTE_THREADS` 12). The slice's detailed route gave the same markers in every iteration and the same sign-off figures on 12 threads as on 4. `make top-eco` chooses threshold swaps on the routed top's extracted parasitics, in rounds of one session each at the slow corner and a hold pass at the fast corner, and applies them without routing again (`TOP_ECO_ROUNDS`, 4, the last of which only measures and swaps slew drivers).
+`make slice` builds the slice from RTL through placement, clock tree, routing, the ECO stage, fill and GDS, and writes its views from the final database, one corner a session. `make top-place`, `top-clock`, `top-groute`, `top-route`, `top-eco`, `top-eco-route`, `top-final` and `top-gds` build the top from the slice's views, and `slice-handoff` and `top-handoff` collect the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC). `make scan-slice`, `scan-top`, `measure-slice`, `measure-top` and `flat-timing` run the project's own checks. Every stage saves a database under `build/` and reruns only when the content of its inputs changes. Each level runs on a pinned thread count (`SLICE_THREADS` 4, `TOP_THREADS` 10), and the slice's detailed route on one of its own (`SLICE_ROUTE_THREADS` 12). The slice's detailed route gave the same markers in every iteration and the same sign-off figures on 12 threads as on 4. `make top-eco` chooses threshold swaps on the routed top's extracted parasitics, in rounds of one session each at the slow corner and a hold pass at the fast corner, and applies them without routing again (`TOP_ECO_ROUNDS`, 4, the last of which only measures and swaps slew drivers). `make top-eco-route` then repairs in rounds with buffers, larger cells and delay cells, and routes the touched nets again (`TOP_REPAIR_ROUNDS`, 3, ending early at a round with nothing to mend).
 
 ## Tests
 
