@@ -209,6 +209,100 @@ meets every check:
      - -8.9 ps and +2.3 ps
      - +16.5 ps and +3.9 ps
 
+The rebuilt budgets in func, outside delay from the mean clock arrival at
+each slice's flops in ns (``build/flat/port_budgets_func.txt``; the shift
+table differs only in the scan ports, 5.215 ns in and 4.138 ns out against
+4.000 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Old max
+     - New max
+     - Old min
+     - New min
+   * - ``ing`` in
+     - 0.620
+     - 0.591
+     - 0.000
+     - 0.010
+   * - ``egr_credit`` in
+     - 0.620
+     - 0.372
+     - 0.000
+     - 0.049
+   * - ``ftc_ing`` in
+     - 0.350
+     - 0.410
+     - 0.000
+     - 0.009
+   * - ``fto_ing_credit`` in
+     - 0.350
+     - 0.278
+     - 0.000
+     - 0.103
+   * - ``fto_egr`` in
+     - 0.350
+     - 0.297
+     - 0.000
+     - 0.056
+   * - ``ftc_egr_credit`` in
+     - 0.350
+     - 0.235
+     - 0.000
+     - 0.048
+   * - ``core_rst_n`` in
+     - 0.400
+     - 0.402
+     - 0.000
+     - 0.154
+   * - ``cfg`` in
+     - 0.400
+     - 0.473
+     - 0.000
+     - 0.052
+   * - ``scan`` in
+     - 0.500
+     - 0.647
+     - 0.000
+     - 0.012
+   * - ``egr`` out
+     - 0.700
+     - 0.448
+     - 0.000
+     - -0.030
+   * - ``ing_credit`` out
+     - 0.700
+     - 0.186
+     - 0.000
+     - 0.004
+   * - ``fto_ing`` out
+     - 0.400
+     - 0.277
+     - 0.000
+     - 0.028
+   * - ``ftc_ing_credit`` out
+     - 0.400
+     - 0.082
+     - 0.000
+     - 0.005
+   * - ``ftc_egr`` out
+     - 0.400
+     - 0.355
+     - 0.000
+     - -0.021
+   * - ``fto_egr_credit`` out
+     - 0.400
+     - 0.232
+     - 0.000
+     - 0.047
+   * - ``scan_out`` out
+     - 0.500
+     - 0.639
+     - 0.000
+     - 0.049
+
 The port budgets rebuilt from it still overrun the plan's in places. The
 core reset now uses 402 ps of its 400 ps, and ``ftc_ing``, ``cfg``, scan in
 and scan out remain over, as before. The slice's constraints keep the plan's
