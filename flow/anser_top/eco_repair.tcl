@@ -3,7 +3,6 @@
 source flow/anser_top/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
-source flow/lib/route.tcl
 source flow/anser_top/stage.tcl
 set_thread_count $threads
 
@@ -72,10 +71,10 @@ foreach slice $slice_names {
 }
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+puts $violators
 
 # A round that finds nothing to mend marks itself clean and ends the rounds
-with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 if {$setup_worst >= 0 && $hold_worst >= 0 && ![regexp {VIOLATED} $violators]} {
