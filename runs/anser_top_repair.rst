@@ -333,3 +333,19 @@ figures above:
 - The rounds read the constraints before the parasitics, so the port
   budgets' reference register is chosen without them. It came out at
   396.6 ps in the flow and 397.1 ps in sign-off.
+
+Code that stands twice
+----------------------
+
+The round's detailed route and its checks repeat ``route_in_detail`` of
+``flow/lib/route.tcl``, and its extraction repeats ``flow/lib/extract.tcl``,
+because both procedures fix their file names to the route stage. Naming the
+files by argument belongs in those shared files, which the slice's stages
+also key on, so the change would rebuild the slice and then the top. It is
+left for a pass that rebuilds both. The round's parsing of the slew and
+capacitance reports is also close to that of the threshold-swap rounds.
+
+Commit 01e4f3f later dropped an unused ``source`` and a repeated violator
+report from the round. A measure-only round on the final route read the
+same figures, but the stage's key changed, so the next ``make`` runs the
+repair rounds again. The figures above are those of commit 4339072's build.
