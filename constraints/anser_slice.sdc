@@ -31,19 +31,32 @@ set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# own ingress and egress buses, registered at the pins
-set_input_delay {*}$outside -max 620 [get_ports {ing_valid ing_data[*] egr_credit}]
-set_output_delay {*}$outside -max 700 [get_ports {ing_credit egr_valid egr_last egr_raw egr_bytes[*] egr_data[*]}]
+# Port budgets, rebuilt from flat timing of the routed top: the outside
+# delay that the top used at each group's worst slice position, 20 ps added
+# for the top's change between builds, rounded up to 10 ps. Two output groups
+# reach the next register's hold window early, so their minimum is negative.
 
-# feedthroughs, 250 ps inside
-set_input_delay {*}$outside -max 350 [get_ports {ftc_ing_valid ftc_ing_data[*] fto_ing_credit}]
-set_input_delay {*}$outside -max 350 [get_ports {fto_egr_valid fto_egr_last fto_egr_raw fto_egr_bytes[*] fto_egr_data[*] ftc_egr_credit}]
-set_output_delay {*}$outside -max 400 [get_ports {fto_ing_valid fto_ing_data[*] ftc_ing_credit}]
-set_output_delay {*}$outside -max 400 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*] fto_egr_credit}]
+# own ingress and egress buses, registered at the pins
+set_input_delay {*}$outside -max 620 [get_ports {ing_valid ing_data[*]}]
+set_input_delay {*}$outside -max 400 [get_ports egr_credit]
+set_output_delay {*}$outside -max 470 [get_ports {egr_valid egr_last egr_raw egr_bytes[*] egr_data[*]}]
+set_output_delay {*}$outside -min -40 [get_ports {egr_valid egr_last egr_raw egr_bytes[*] egr_data[*]}]
+set_output_delay {*}$outside -max 210 [get_ports ing_credit]
+
+# feedthroughs
+set_input_delay {*}$outside -max 430 [get_ports {ftc_ing_valid ftc_ing_data[*]}]
+set_input_delay {*}$outside -max 300 [get_ports fto_ing_credit]
+set_input_delay {*}$outside -max 320 [get_ports {fto_egr_valid fto_egr_last fto_egr_raw fto_egr_bytes[*] fto_egr_data[*]}]
+set_input_delay {*}$outside -max 260 [get_ports ftc_egr_credit]
+set_output_delay {*}$outside -max 300 [get_ports {fto_ing_valid fto_ing_data[*]}]
+set_output_delay {*}$outside -max 110 [get_ports ftc_ing_credit]
+set_output_delay {*}$outside -max 380 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*]}]
+set_output_delay {*}$outside -min -40 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*]}]
+set_output_delay {*}$outside -max 260 [get_ports fto_egr_credit]
 
 # control from the center column, over the south strip
-set_input_delay {*}$outside -max 400 [get_ports core_rst_n]
-set_input_delay {*}$outside -max 400 [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 430 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 500 [get_ports {cfg_*}]
 set_input_delay {*}$outside -max 500 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 670 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 660 [get_ports {scan_out[*]}]

@@ -16,14 +16,16 @@ sdc = ["constraints/anser_slice.sdc"]
 name = "shift"
 sdc = ["constraints/anser_slice_shift.sdc"]
 
-# port budgets from the plan's slice port budgets: outside delays of the
-# outer position, where a bus crosses three pieces
+# Port budgets, rebuilt from flat timing of the routed top (outside delays
+# from the mean clock arrival, 20 ps over the top's use, rounded up to 10 ps).
+# "*" carries the smallest budget of each direction, since a named entry can
+# only tighten it; ftc_egr_credit in and ftc_ing_credit out are at it.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.26]
+output_ns = [0.0, 0.11]
 
 [[timing.port]]
 name = "ing_*"
@@ -31,35 +33,67 @@ input_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "egr_credit"
-input_ns = [0.0, 0.62]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "egr_*"
-output_ns = [0.0, 0.7]
+output_ns = [-0.04, 0.47]
 
 [[timing.port]]
 name = "ing_credit"
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.21]
+
+[[timing.port]]
+name = "ftc_ing_*"
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "fto_ing_credit"
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "fto_egr_*"
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "fto_ing_*"
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "ftc_egr_*"
+output_ns = [-0.04, 0.38]
+
+[[timing.port]]
+name = "fto_egr_credit"
+output_ns = [0.0, 0.26]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.67]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.66]
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.24]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.16]
 
 # memories
 [[macro]]
