@@ -129,7 +129,7 @@ $(SLICE)/route.odb: $(SLICE)/route.key
 	$(call run_stage,route,$(OPENROAD) flow/anser_slice/route.tcl)
 
 $(SLICE)/eco.key: $(SLICE)/route.odb FORCE
-	$(call content_key,$(SLICE)/route.key flow/lib/extract.tcl flow/anser_slice/eco_plan.tcl flow/anser_slice/eco.tcl flow/lib/eco.tcl $(SLICE_SETUP))
+	$(call content_key,$(SLICE)/route.key flow/lib/extract.tcl flow/lib/route.tcl flow/anser_slice/eco_plan.tcl flow/anser_slice/eco.tcl flow/lib/eco.tcl $(SLICE_SETUP))
 
 $(SLICE)/eco.odb: $(SLICE)/eco.key
 	$(call run_stage,extract,BLOCK_SETUP=flow/anser_slice/setup.tcl $(OPENROAD) flow/lib/extract.tcl)

@@ -16,6 +16,6 @@ set_propagated_clock [all_clocks]
 # Fill, write the views, then extract and time
 place_fill $fill_cells $flavours
 write_final_views
-extract_final_parasitics $kit_dir/rcx_patterns.rules $timing_corners
+extract_final_parasitics $timing_corners
 report_clock_skew
 report_stage final

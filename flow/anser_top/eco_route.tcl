@@ -38,21 +38,8 @@ foreach name $pins {
 }
 puts "dropped the wires of $dropped more nets for [llength $pins] pins without access"
 
-# Route in detail
-detailed_route -output_drc $build_dir/reports/eco_route_${round}_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
-set violations [detailed_route_num_drvs]
-set routed [design_is_routed]
-puts "router violations: $violations, all nets routed: $routed"
-if {$violations || !$routed} {
-  write_db $build_dir/eco_route_failed.odb
-  error "detailed route left $violations violations or open nets, see $build_dir/reports/eco_route_${round}_drc.rpt and $build_dir/eco_route_failed.odb"
-}
-check_route_antennas eco_route_$round
+# Route in detail, then save the round and extract it for the next one. The
+# database is saved first, since extraction drops the router's patches.
+route_in_detail 64 eco_route_$round
 save_stage eco_route_$round
-
-# Extract for the next round. The database is saved first, since extraction
-# drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/eco_route_$round.spef.partial
-file rename -force $build_dir/eco_route_$round.spef.partial $build_dir/eco_route_$round.spef
+write_routed_spef eco_route_$round

@@ -19,6 +19,6 @@ place_fill {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R} $flavours
 write_final_views
 
 # Extract and time
-extract_final_parasitics $kit_dir/rcx_patterns.rules $timing_corners
+extract_final_parasitics $timing_corners
 report_clock_skew
 report_stage final

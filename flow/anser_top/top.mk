@@ -109,7 +109,7 @@ $(TOP)/route.odb: $(TOP)/route.key
 # of which only measures, then swaps for hold at the fast corner
 TOP_ECO_ROUNDS ?= 4
 $(TOP)/eco.key: $(TOP)/route.odb FORCE
-	$(call content_key,$(TOP)/route.key flow/lib/extract.tcl flow/anser_top/eco_plan.tcl flow/anser_top/eco_hold.tcl flow/anser_top/eco.tcl flow/lib/eco.tcl $(TOP_SETUP))
+	$(call content_key,$(TOP)/route.key flow/lib/extract.tcl flow/lib/route.tcl flow/anser_top/eco_plan.tcl flow/anser_top/eco_hold.tcl flow/anser_top/eco.tcl flow/lib/eco.tcl $(TOP_SETUP))
 
 $(TOP)/eco.odb: $(TOP)/eco.key
 	$(call run_stage,extract,BLOCK_SETUP=flow/anser_top/setup.tcl $(OPENROAD) flow/lib/extract.tcl)

@@ -33,20 +33,21 @@ proc check_route_antennas {stage} {
   return $nets
 }
 
-# Route in detail, writing the router's markers after every iteration. A run
-# that leaves markers or open nets saves its database as route_failed.odb
+# Route in detail, writing the router's markers after every iteration, and
+# check antennas. NAME names the stage's marker report and antenna report; a
+# run that leaves markers or open nets saves its database as NAME_failed.odb
 # for inspection and stops.
-proc route_in_detail {end_iteration} {
-  detailed_route -output_drc $::build_dir/reports/route_drc.rpt \
+proc route_in_detail {end_iteration {name route}} {
+  detailed_route -output_drc $::build_dir/reports/${name}_drc.rpt \
     -droute_end_iter $end_iteration -drc_report_iter_step 1 -verbose 1
-  check_route_antennas route
+  check_route_antennas $name
 
   set violations [detailed_route_num_drvs]
   set routed [design_is_routed]
   puts "router violations: $violations, all nets routed: $routed"
   if {$violations || !$routed} {
-    write_db $::build_dir/route_failed.odb
-    error "detailed route left $violations violations or open nets, see $::build_dir/reports/route_drc.rpt and $::build_dir/route_failed.odb"
+    write_db $::build_dir/${name}_failed.odb
+    error "detailed route left $violations violations or open nets, see $::build_dir/reports/${name}_drc.rpt and $::build_dir/${name}_failed.odb"
   }
 }
 
@@ -94,20 +95,31 @@ proc write_final_views {} {
   write_verilog -remove_cells [physical_only_masters] $::build_dir/final.v
 }
 
-# Extract with the kit's rules and read the result into every timing corner.
-# The rules file holds one RC model, which serves each corner, so one SPEF
-# is written and read once for each.
-proc extract_final_parasitics {rules corners} {
+# Extract the routed database with the kit's rules into NAME.spef, through
+# a temporary file, since write_spef leaves no file and no error when
+# nothing was extracted. The rules file holds one RC model, which serves
+# each corner. Extraction drops the router's patches, so a stage saves its
+# database first.
+proc write_routed_spef {name} {
+  set rules $::kit_dir/rcx_patterns.rules
   if {![file exists $rules]} {
     error "no extraction rules at $rules"
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
+  set spef $::build_dir/$name.spef
+  file delete -force $spef.partial
+  write_spef $spef.partial
+  if {![file exists $spef.partial]} {
+    error "extraction wrote no $spef"
+  }
+  file rename -force $spef.partial $spef
+  puts "wrote $spef"
+}
 
-  # Remove the last run's SPEF first, since write_spef leaves no file and no
-  # error when nothing was extracted
-  file delete -force $::build_dir/final.spef
-  write_spef $::build_dir/final.spef
+# Extract the final database and read the result into every timing corner
+proc extract_final_parasitics {corners} {
+  write_routed_spef final
   foreach corner $corners {
     read_spef -corner $corner $::build_dir/final.spef
   }
