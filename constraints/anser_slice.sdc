@@ -31,10 +31,8 @@ set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Port budgets, rebuilt from flat timing of the routed top: the outside
-# delay that the top used at each group's worst slice position, 20 ps added
-# for the top's change between builds, rounded up to 10 ps. Two output groups
-# reach the next register's hold window early, so their minimum is negative.
+# Budgets come from flat timing of the routed top. The egress and egress
+# feedthrough outputs reach the next register early, so they must hold 40 ps.
 
 # own ingress and egress buses, registered at the pins
 set_input_delay {*}$outside -max 620 [get_ports {ing_valid ing_data[*]}]

@@ -31,12 +31,11 @@ set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# scan chains, routed through the south strip, rebuilt from flat timing in
-# shift mode like the functional budgets below
+# scan chains, routed through the south strip
 set_input_delay {*}$outside -max 5240 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4160 [get_ports {scan_out[*]}]
 
-# Every other port keeps its functional budget (constraints/anser_slice.sdc).
+# every other port at its functional budget
 
 # own ingress and egress buses, registered at the pins
 set_input_delay {*}$outside -max 620 [get_ports {ing_valid ing_data[*]}]

@@ -16,10 +16,8 @@ sdc = ["constraints/anser_slice.sdc"]
 name = "shift"
 sdc = ["constraints/anser_slice_shift.sdc"]
 
-# Port budgets, rebuilt from flat timing of the routed top (outside delays
-# from the mean clock arrival, 20 ps over the top's use, rounded up to 10 ps).
-# "*" carries the smallest budget of each direction, since a named entry can
-# only tighten it; ftc_egr_credit in and ftc_ing_credit out are at it.
+# port budgets from flat timing of the routed top. "*" carries the smallest
+# budget each way, since a named entry can only tighten it.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
