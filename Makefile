@@ -15,11 +15,12 @@ YOSYS := yosys
 COMMON_RTL := rtl/common/anser_pkg.sv $(filter-out rtl/common/anser_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 
-# Rewrite $@ from the hashes of the given files, and touch it only when they
-# change, so that stages rerun on content and never on file dates
+# Rewrite $@ from the hashes of the given files and any settings text, and
+# touch it only when they change, so that stages rerun on content and never
+# on file dates
 define content_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "threads $(THREADS)"; } > $@.new
+	@{ sha256sum $(1); echo "threads $(THREADS)"; $(if $(2),echo "$(2)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 

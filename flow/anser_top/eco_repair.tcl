@@ -74,7 +74,8 @@ report_worst_slack -min
 with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
 puts $violators
 
-# A round that finds nothing to mend marks itself clean and ends the rounds
+# A round that finds nothing to mend marks itself clean and ends the rounds.
+# A measuring round, after the last one that repaired, only notes the misses.
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 if {$setup_worst >= 0 && $hold_worst >= 0 && ![regexp {VIOLATED} $violators]} {
@@ -82,6 +83,13 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && ![regexp {VIOLATED} $violators]} {
   puts $handle "setup $setup_worst, hold $hold_worst, no slew or capacitance violators"
   close $handle
   puts "round $round: nothing to mend"
+  exit
+}
+if {[info exists ::env(ECO_MEASURE_ONLY)] && $::env(ECO_MEASURE_ONLY)} {
+  set handle [open $build_dir/eco_repair_$round.misses w]
+  puts $handle "setup $setup_worst, hold $hold_worst, slew or capacitance violators: [regexp {VIOLATED} $violators]"
+  close $handle
+  puts "round $round: misses remain, measured only"
   exit
 }
 

@@ -130,7 +130,7 @@ $(TOP)/eco.odb: $(TOP)/eco.key
 TOP_REPAIR_ROUNDS ?= 3
 TOP_ECO_ROUTE_TRIES ?= 12
 $(TOP)/eco_route.key: $(TOP)/eco.odb FORCE
-	$(call content_key,$(TOP)/eco.key flow/anser_top/eco_rounds.sh flow/anser_top/eco_repair.tcl flow/anser_top/eco_route.tcl flow/lib/route.tcl $(TOP_SETUP))
+	$(call content_key,$(TOP)/eco.key flow/anser_top/eco_rounds.sh flow/anser_top/eco_repair.tcl flow/anser_top/eco_route.tcl flow/lib/route.tcl $(TOP_SETUP),rounds $(TOP_REPAIR_ROUNDS) tries $(TOP_ECO_ROUTE_TRIES))
 
 $(TOP)/eco_route.odb: STAGE_TIMEOUT = 7200
 $(TOP)/eco_route.odb: $(TOP)/eco_route.key
