@@ -841,6 +841,80 @@ inputs must arrive by 620 ps, which leaves the top 620 ps from the column
 register. Both are easier than the outer case. These budgets are rebuilt from
 flat timing at the first full pass.
 
+Rebuilt budgets
+~~~~~~~~~~~~~~~
+
+The first full pass measured, by flat timing of the routed top with its four
+slices, how much of the period the top uses outside each slice port, at the
+worst of the four slice positions (runs/anser_top_repair.rst). The slice's
+constraints now carry that figure plus 20 ps for the top's change between
+builds, rounded up to 10 ps. A minimum output delay of -40 ps makes the
+egress outputs and the egress feedthrough outputs hold long enough for the
+next register, which flat timing read 30 ps and 21 ps short of a zero
+minimum. Every other minimum stays at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Flat timing (ps)
+     - Constraint (ps)
+   * - ``ing_*`` inputs
+     - 591
+     - input delay 620
+   * - ``egr_credit``
+     - 372
+     - input delay 400
+   * - ``ftc_ing_*`` inputs
+     - 410
+     - input delay 430
+   * - ``fto_ing_credit``
+     - 278
+     - input delay 300
+   * - ``fto_egr_*`` inputs
+     - 297
+     - input delay 320
+   * - ``ftc_egr_credit``
+     - 235
+     - input delay 260
+   * - ``core_rst_n``
+     - 402
+     - input delay 430
+   * - ``cfg_*``
+     - 473
+     - input delay 500
+   * - ``scan_in`` in ``func``, in ``shift``
+     - 647, 5,215
+     - input delay 670, 5,240
+   * - ``egr_*`` outputs
+     - 448, minimum -30
+     - output delay 470, minimum -40
+   * - ``ing_credit``
+     - 186
+     - output delay 210
+   * - ``fto_ing_*`` outputs
+     - 277
+     - output delay 300
+   * - ``ftc_ing_credit``
+     - 82
+     - output delay 110
+   * - ``ftc_egr_*`` outputs
+     - 355, minimum -21
+     - output delay 380, minimum -40
+   * - ``fto_egr_credit``
+     - 232
+     - output delay 260
+   * - ``scan_out`` in ``func``, in ``shift``
+     - 639, 4,138
+     - output delay 660, 4,160
+
+The feedthroughs keep more time inside than the first budgets gave them
+(1,000 - 430 - 300 = 270 ps for ingress, 1,000 - 320 - 380 = 300 ps for
+egress, against 250 ps). The core reset loses 30 ps inside, to 570 ps. On the
+slice database of the first full pass these budgets left +1.9 ps on the core
+reset at the slow corner and missed hold by 3.6 ps at the fast corner on the
+egress feedthrough, which the slice's own hold repair covers.
+
 Latency budget
 --------------
 
