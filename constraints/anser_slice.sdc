@@ -31,30 +31,37 @@ set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Budgets come from flat timing of the routed top. The egress and egress
-# feedthrough outputs reach the next register early, so they must hold 40 ps.
+# Budgets come from flat timing of the routed top, split on each bus that
+# crosses two slices so that the driver's output delay and the receiver's
+# input delay leave both slices' inside times within the period.
 
 # own ingress and egress buses, registered at the pins
-set_input_delay {*}$outside -max 620 [get_ports {ing_valid ing_data[*]}]
-set_input_delay {*}$outside -max 400 [get_ports egr_credit]
-set_output_delay {*}$outside -max 470 [get_ports {egr_valid egr_last egr_raw egr_bytes[*] egr_data[*]}]
-set_output_delay {*}$outside -min -40 [get_ports {egr_valid egr_last egr_raw egr_bytes[*] egr_data[*]}]
-set_output_delay {*}$outside -max 210 [get_ports ing_credit]
+set_input_delay {*}$outside -max 670 [get_ports {ing_valid ing_data[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {ing_valid ing_data[*]}]
+set_input_delay {*}$outside -max 670 [get_ports egr_credit]
+set_output_delay {*}$outside -max 640 [get_ports {egr_valid egr_last egr_raw egr_bytes[*] egr_data[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {egr_valid egr_last egr_raw egr_bytes[*] egr_data[*]}]
+set_output_delay {*}$outside -max 650 [get_ports ing_credit]
+set_output_delay {*}$outside -min -20 [get_ports ing_credit]
 
 # feedthroughs
 set_input_delay {*}$outside -max 430 [get_ports {ftc_ing_valid ftc_ing_data[*]}]
-set_input_delay {*}$outside -max 300 [get_ports fto_ing_credit]
-set_input_delay {*}$outside -max 320 [get_ports {fto_egr_valid fto_egr_last fto_egr_raw fto_egr_bytes[*] fto_egr_data[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {ftc_ing_valid ftc_ing_data[*]}]
+set_input_delay {*}$outside -max 340 [get_ports fto_ing_credit]
+set_input_delay {*}$outside -max 360 [get_ports {fto_egr_valid fto_egr_last fto_egr_raw fto_egr_bytes[*] fto_egr_data[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {fto_egr_valid fto_egr_last fto_egr_raw fto_egr_bytes[*] fto_egr_data[*]}]
 set_input_delay {*}$outside -max 260 [get_ports ftc_egr_credit]
-set_output_delay {*}$outside -max 300 [get_ports {fto_ing_valid fto_ing_data[*]}]
-set_output_delay {*}$outside -max 110 [get_ports ftc_ing_credit]
+set_output_delay {*}$outside -max 310 [get_ports {fto_ing_valid fto_ing_data[*]}]
+set_output_delay {*}$outside -max 140 [get_ports ftc_ing_credit]
+set_output_delay {*}$outside -min -20 [get_ports ftc_ing_credit]
 set_output_delay {*}$outside -max 380 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*]}]
-set_output_delay {*}$outside -min -40 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*]}]
-set_output_delay {*}$outside -max 260 [get_ports fto_egr_credit]
+set_output_delay {*}$outside -min -50 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*]}]
+set_output_delay {*}$outside -max 310 [get_ports fto_egr_credit]
 
 # control from the center column, over the south strip
-set_input_delay {*}$outside -max 430 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 410 [get_ports core_rst_n]
 set_input_delay {*}$outside -max 500 [get_ports {cfg_*}]
 set_input_delay {*}$outside -max 500 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 670 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 660 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 660 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 640 [get_ports {scan_out[*]}]

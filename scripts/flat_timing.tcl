@@ -279,7 +279,8 @@ set port_groups {
   in  ftc_egr_credit  {ftc_egr_credit}
   in  core_rst_n      {core_rst_n}
   in  cfg             {cfg_compress_en}
-  in  scan            {scan_en test_mode scan_in[*]}
+  in  scan_en         {scan_en test_mode}
+  in  scan            {scan_in[*]}
   out egr             {egr_valid egr_last egr_raw egr_bytes[*] egr_data[*]}
   out ing_credit      {ing_credit}
   out fto_ing         {fto_ing_valid fto_ing_data[*]}

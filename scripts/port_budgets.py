@@ -15,7 +15,7 @@ COLUMNS = ["mode", "corner", "period_ps", "slice", "latency_ps", "direction", "g
 REPRESENTATIVE = {
     "ing": "ing_data[0]", "egr_credit": "egr_credit", "ftc_ing": "ftc_ing_data[0]",
     "fto_ing_credit": "fto_ing_credit", "fto_egr": "fto_egr_data[0]", "ftc_egr_credit": "ftc_egr_credit",
-    "core_rst_n": "core_rst_n", "cfg": "cfg_compress_en", "scan": "scan_in[0]",
+    "core_rst_n": "core_rst_n", "cfg": "cfg_compress_en", "scan_en": "scan_en", "scan": "scan_in[0]",
     "egr": "egr_data[0]", "ing_credit": "ing_credit", "fto_ing": "fto_ing_data[0]",
     "ftc_ing_credit": "ftc_ing_credit", "ftc_egr": "ftc_egr_data[0]", "fto_egr_credit": "fto_egr_credit",
     "scan_out": "scan_out[0]",

@@ -22,71 +22,87 @@ sdc = ["constraints/anser_slice_shift.sdc"]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-input_ns = [0.0, 0.26]
-output_ns = [0.0, 0.11]
+input_ns = [0.03, 0.26]
+output_ns = [0.0, 0.14]
 
 [[timing.port]]
 name = "ing_*"
-input_ns = [0.0, 0.62]
+input_ns = [-0.01, 0.67]
 
 [[timing.port]]
 name = "egr_credit"
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.67]
 
 [[timing.port]]
 name = "egr_*"
-output_ns = [-0.04, 0.47]
+output_ns = [-0.05, 0.64]
 
 [[timing.port]]
 name = "ing_credit"
-output_ns = [0.0, 0.21]
+output_ns = [-0.02, 0.65]
 
 [[timing.port]]
 name = "ftc_ing_*"
-input_ns = [0.0, 0.43]
+input_ns = [-0.02, 0.43]
 
 [[timing.port]]
 name = "fto_ing_credit"
-input_ns = [0.0, 0.30]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = "fto_egr_*"
-input_ns = [0.0, 0.32]
+input_ns = [0.03, 0.36]
+
+[[timing.port]]
+name = "ftc_egr_credit"
+input_ns = [0.0, 0.26]
 
 [[timing.port]]
 name = "fto_ing_*"
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = "ftc_ing_credit"
+output_ns = [-0.02, 0.14]
 
 [[timing.port]]
 name = "ftc_egr_*"
-output_ns = [-0.04, 0.38]
+output_ns = [-0.05, 0.38]
 
 [[timing.port]]
 name = "fto_egr_credit"
-output_ns = [0.0, 0.26]
+output_ns = [0.0, 0.31]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.43]
+input_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = "cfg_*"
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.67]
+input_ns = [-0.01, 0.66]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.66]
+output_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 5.24]
+input_ns = [-0.01, 4.17]
 
 [[timing.port]]
 name = "scan_out*"

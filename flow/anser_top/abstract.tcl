@@ -114,9 +114,9 @@ close $lef
 
 # Budget of each port group, in ps: setup before the clock for inputs into a
 # register, clock to output for registered outputs, and the feedthrough delay
-set setup_ps {ing 350 egr_credit 350 core_rst_n 570 cfg_compress_en 570 scan 470 test_mode 470}
-set clock_to_output_ps 270
-set feedthrough_ps 220
+set setup_ps {ing 300 egr_credit 300 core_rst_n 560 cfg_compress_en 470 scan 310 test_mode 470}
+set clock_to_output_ps 330
+set feedthrough_ps 230
 
 # Write the Liberty
 set lib [open $out_dir/anser_slice.lib w]
