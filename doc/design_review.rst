@@ -12,7 +12,9 @@ G1 to G4 come from an independent review of a first try of a slice
 power-grid change, which was not adopted. Its second form, with the band
 straps stopped short of the edges, was adopted, and rows H1 to H5 come from
 an independent review of it. Rows W1 to W5 come from an independent review of
-the wider center column, read on its floorplan and placement.
+the wider center column, read on its floorplan and placement. Rows B1 to B8
+come from an independent review of the slice port budgets rebuilt from flat
+timing, worked on the stored flat timing reports of the first full pass.
 
 Severity is high where data, order or configuration can be wrong, medium where
 a limit or a rate is missed, and low where the plan was inaccurate but the
@@ -517,6 +519,81 @@ follows the scale given above.
      - The M9 pairs are centered on the die from its width, so that each
        net's last strap lies inside it.
      - ``make measure-top`` (ir), sign-off ir check
+   * - B1
+     - The first rebuild took each port's budget alone, from the flat figure
+       plus 20 ps. On an outer bus the outside of one slice's port holds
+       another slice's inside time as built, so the joined budgets
+       overlapped. The outer egress then summed 500 ps inside ``u_slice0``,
+       22.7 ps of channel, 270 ps of feedthrough in ``u_slice1`` and 380 ps
+       of column, 1,172.7 ps against 970 ps. An egress path of 400 ps and a
+       feedthrough of 200 ps, both within budget, missed flat timing by 8 ps.
+       The ingress credit overran by 467.6 ps.
+     - high
+     - The budgets are split per bus, so that each driver's output delay and
+       its receiver's input delay sum to at least 970 ps plus the channel
+       (egress 640 + 360, ingress 310 + 670, ingress credit 650 + 340, egress
+       credit 310 + 670).
+     - flat timing (``make flat-timing``)
+   * - B2
+     - In shift mode flat timing used 223 ps outside ``ing_credit`` and
+       120 ps outside ``ftc_ing_credit``, over their first rebuilt budgets of
+       210 and 110 ps, which were copied from func.
+     - low
+     - The split budgets (650 and 140 ps) cover both modes.
+     - flat timing in shift mode
+   * - B3
+     - The shift scan-in figure of 5,215 ps was ``u_slice3/scan_en`` reaching
+       the clock gates, because flat timing grouped ``scan_en`` and
+       ``test_mode`` with ``scan_in``. ``scan_in`` itself used 4,148.5 ps.
+     - low
+     - Flat timing and the budget script give ``scan_en`` and ``test_mode`` a
+       group of their own, and ``scan_in`` gets 4,170 ps in shift. Both
+       enables are constant in the slice's two modes, so their 500 ps stays
+       nominal.
+     - flat timing in shift mode
+   * - B4
+     - With 430 ps outside, ``core_rst_n`` left 540 ps inside, while flat
+       timing read 542.7 ps behind the pin at the strip's slew. Functional
+       ``scan_out`` left 310 ps against 325.6 ps, and its whole path has 5 ps
+       of room (325.6 + 639.4 ps).
+     - medium
+     - ``core_rst_n`` gets 410 ps (560 ps inside). ``scan_out`` gets 640 ps in
+       func (330 ps inside), which leaves about 4 ps to each level. The
+       slice is still timed with a BUFx4 drive and not the strip's slew.
+     - flat timing, slice sign-off
+   * - B5
+     - The minimums carried no margin. ``ing_credit`` kept 4.2 ps over a zero
+       minimum, ``ftc_ing_credit`` 4.6 ps and ``ftc_ing`` 8.5 ps, so a shift of
+       5 ps at the top would break the contract.
+     - medium
+     - The minimums carry 20 ps too, rounded down to 10 ps: -50 ps on
+       ``egr`` and ``ftc_egr``, -20 ps on ``ing_credit``, ``ftc_ing_credit``
+       and ``ftc_ing``, -10 ps on ``ing`` and ``scan_in``.
+     - slice sign-off, flat timing hold
+   * - B6
+     - With an input minimum of 0, the egress feedthrough had to supply all
+       of its output's hold time, up to 267 hold cells in each copy, while
+       flat timing never saw ``fto_egr`` arrive before 55.8 ps.
+     - low
+     - ``fto_egr`` inputs get a 30 ps minimum, and the sign-off
+       configuration's ``*`` entry a 0.03 ns minimum so that the named entry
+       can hold it.
+     - slice sign-off
+   * - B7
+     - The pending row still said that the slice carried the plan's budgets,
+       and the slice's hold miss of 3.6 ps at the first rebuild had no row.
+     - low
+     - The slice is rebuilt on the split budgets and the row is written from
+       that build's results.
+     - slice sign-off
+   * - B8
+     - The plan showed only the first budgets and their path tables, the
+       stand-in slice view kept the first inside times, and the budgets are
+       typed in both slice constraint files and the sign-off configuration.
+     - low
+     - The plan gives the split and its path tables, and the stand-in view
+       follows it. The budgets stay typed in three files.
+     - document build
 
 The other changes held in the cases that were worked. An idle line takes at
 most 16 cycles at every slice position, against 19. At SLICE_WORDS = 4 the

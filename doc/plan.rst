@@ -845,13 +845,16 @@ Rebuilt budgets
 ~~~~~~~~~~~~~~~
 
 The first full pass measured, by flat timing of the routed top with its four
-slices, how much of the period the top uses outside each slice port, at the
-worst of the four slice positions (runs/anser_top_repair.rst). The slice's
-constraints now carry that figure plus 20 ps for the top's change between
-builds, rounded up to 10 ps. A minimum output delay of -40 ps makes the
-egress outputs and the egress feedthrough outputs hold long enough for the
-next register, which flat timing read 30 ps and 21 ps short of a zero
-minimum. Every other minimum stays at 0.
+slices, the time that the top and the other slices take outside each slice
+port, at the worst of the four positions (runs/anser_top_repair.rst). On a
+bus that crosses two slices, that outside time holds the other slice's inside
+time as built. The budgets are therefore split per bus: the driver's output
+delay and the receiver's input delay must add up to at least 970 ps (the
+period less the setup uncertainty) plus the channel, and every piece keeps at
+least its flat figure. The top's own pieces get their flat figure plus about
+20 ps where the bus has room. Minimums carry 20 ps too, rounded down to
+10 ps, and minimums that flat timing shows to be 20 ps clear of zero stay
+at 0.
 
 .. list-table::
    :header-rows: 1
@@ -860,60 +863,103 @@ minimum. Every other minimum stays at 0.
      - Flat timing (ps)
      - Constraint (ps)
    * - ``ing_*`` inputs
-     - 591
-     - input delay 620
+     - 591, minimum 10
+     - input delay 670, minimum -10
    * - ``egr_credit``
      - 372
-     - input delay 400
+     - input delay 670
    * - ``ftc_ing_*`` inputs
-     - 410
-     - input delay 430
+     - 410, minimum 8.5
+     - input delay 430, minimum -20
    * - ``fto_ing_credit``
      - 278
-     - input delay 300
+     - input delay 340
    * - ``fto_egr_*`` inputs
-     - 297
-     - input delay 320
+     - 297, minimum 55.8
+     - input delay 360, minimum 30
    * - ``ftc_egr_credit``
      - 235
      - input delay 260
    * - ``core_rst_n``
      - 402
-     - input delay 430
+     - input delay 410
    * - ``cfg_*``
      - 473
      - input delay 500
    * - ``scan_in`` in ``func``, in ``shift``
-     - 647, 5,215
-     - input delay 670, 5,240
+     - 647 and 4,149, minimum 12
+     - input delay 660 and 4,170, minimum -10
    * - ``egr_*`` outputs
      - 448, minimum -30
-     - output delay 470, minimum -40
+     - output delay 640, minimum -50
    * - ``ing_credit``
-     - 186
-     - output delay 210
+     - 186 (223 in ``shift``), minimum 4
+     - output delay 650, minimum -20
    * - ``fto_ing_*`` outputs
      - 277
-     - output delay 300
+     - output delay 310
    * - ``ftc_ing_credit``
-     - 82
-     - output delay 110
+     - 82 (120 in ``shift``), minimum 5
+     - output delay 140, minimum -20
    * - ``ftc_egr_*`` outputs
      - 355, minimum -21
-     - output delay 380, minimum -40
+     - output delay 380, minimum -50
    * - ``fto_egr_credit``
      - 232
-     - output delay 260
+     - output delay 310
    * - ``scan_out`` in ``func``, in ``shift``
-     - 639, 4,138
-     - output delay 660, 4,160
+     - 639 and 4,138
+     - output delay 640 and 4,160
 
-The feedthroughs keep more time inside than the first budgets gave them
-(1,000 - 430 - 300 = 270 ps for ingress, 1,000 - 320 - 380 = 300 ps for
-egress, against 250 ps). The core reset loses 30 ps inside, to 570 ps. On the
-slice database of the first full pass these budgets left +1.9 ps on the core
-reset at the slow corner and missed hold by 3.6 ps at the fast corner on the
-egress feedthrough, which the slice's own hold repair covers.
+``scan_en`` and ``test_mode`` are constant in both slice modes, so their
+500 ps is nominal. The four buses that cross two slices, with the slice's
+inside budget against the inside time that flat timing read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Driver's inside (flat)
+     - Channel
+     - Feedthrough inside (flat)
+     - Top
+     - Sum (ps)
+   * - outer egress
+     - 330 (288.7)
+     - 22.7
+     - 230 (138.3)
+     - 380
+     - 962.7
+   * - outer ingress
+     - column 430
+     - 5.7
+     - 230 (223.1)
+     - ``ing`` inside 300 (292.1)
+     - 965.7
+   * - ingress credit
+     - 320 (276.0)
+     - 7.6
+     - 490 (95.5)
+     - 140
+     - 957.6
+   * - egress credit
+     - column 260
+     - 0
+     - 400 (138.7)
+     - ``egr_credit`` inside 300 (239.7)
+     - 960.0
+
+The outer ingress is the tight bus. The column takes 410 ps from its ingress
+register to a pin one channel away, and the ingress feedthrough takes 223 ps
+against 138 ps for egress over the same width, so that bus has only 39 ps of
+room in flat timing and its slice pieces keep 7 to 8 ps. The core reset
+keeps 17 ps inside (560 ps against 542.7 ps, read at the strip's slew) and
+8 ps at the top. Functional ``scan_out`` has 5 ps of room in all and keeps
+about 4 ps at each level. The slice is timed with a ``BUFx4_ASAP7_75t_R``
+drive on every input, not the strip's slew, so its own figures for these
+three are optimistic. The current slice met these budgets before it was
+rebuilt on them, with +9.95 ps setup at the slow corner and +3.9 ps hold at
+the fast corner.
 
 Latency budget
 --------------
