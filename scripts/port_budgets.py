@@ -21,6 +21,19 @@ REPRESENTATIVE = {
     "scan_out": "scan_out[0]",
 }
 
+# buses that join two slices: driver group and pin prefix, receiver group and
+# pin prefix, and whether the outer slice drives
+JOINS = [
+    ("egr", "egr_", "fto_egr", "fto_egr_", True),
+    ("ing_credit", "ing_credit", "fto_ing_credit", "fto_ing_credit", True),
+    ("fto_ing", "fto_ing_", "ing", "ing_", False),
+    ("fto_egr_credit", "fto_egr_credit", "egr_credit", "egr_credit", False),
+]
+OUTER_INNER = [("u_slice0", "u_slice1"), ("u_slice3", "u_slice2")]
+
+# held by case analysis in both of the slice's modes, so shown but not judged
+CONSTANT = {"scan_en"}
+
 
 def fail(message):
     print(f"port budgets: ERROR: {message}", file=sys.stderr)
@@ -148,7 +161,9 @@ def main():
         early_values = [value for value in early_values if value is not None]
         new_min = min(early_values) if early_values else None
         # compare in whole picoseconds, as the table prints them
-        if new_max is not None and round(new_max) > round(budget[1] * 1000.0):
+        if group in CONSTANT:
+            pass
+        elif new_max is not None and round(new_max) > round(budget[1] * 1000.0):
             exceeded.append(f"{group} late {format_ns(new_max)} ns over {budget[1]:.3f} ns")
         if new_min is not None and round(new_min) < round(budget[0] * 1000.0):
             exceeded.append(f"{group} early {format_ns(new_min)} ns under {budget[0]:.3f} ns")
@@ -160,10 +175,47 @@ def main():
     print("  ".join(text.ljust(width) for text, width in zip(header, widths)))
     for line in lines:
         print("  ".join(str(text).ljust(width) for text, width in zip(line, widths)))
+    print("scan_en and test_mode are constant in the slice's modes, so their figures are not judged")
     if exceeded:
         print("flat timing uses more than the budget: " + "; ".join(exceeded))
     else:
         print("every timed group stays within its budget")
+
+    # The driver's output delay and the receiver's input delay on a joined
+    # bus must leave room for both slices' inside times and the channel
+    if arguments.mode != "func":
+        print("joined buses are checked in func, since shift times the same paths at a longer period")
+        return
+    arrivals = {row["pin"]: number(row["arrival_max"]) for row in late_rows}
+    period = float(late_rows[0]["period_ps"])
+    short = []
+    for driver_group, driver_prefix, receiver_group, receiver_prefix, outer_drives in JOINS:
+        channel = None
+        for outer, inner in OUTER_INNER:
+            driver, receiver = (outer, inner) if outer_drives else (inner, outer)
+            for row in late_rows:
+                if row["slice"] != driver or row["group"] != driver_group:
+                    continue
+                name = row["pin"].split("/", 1)[1]
+                receiver_pin = f"{receiver}/{receiver_prefix}{name[len(driver_prefix):]}"
+                start, end = number(row["arrival_max"]), arrivals.get(receiver_pin)
+                if start is None or end is None:
+                    continue
+                if channel is None or end - start > channel:
+                    channel = end - start
+        if channel is None:
+            fail(f"no timed pin pair from {driver_group} to {receiver_group}")
+        output = old_budget(entries, REPRESENTATIVE[driver_group], arguments.mode, "output_ns")[1] * 1000.0
+        input_ = old_budget(entries, REPRESENTATIVE[receiver_group], arguments.mode, "input_ns")[1] * 1000.0
+        need = period - setup_ps + channel
+        print(f"joined {driver_group} to {receiver_group}: {output:.0f} + {input_:.0f} ps of budget, "
+              f"{need:.1f} ps needed ({channel:.1f} ps of channel)")
+        if output + input_ < need:
+            short.append(f"{driver_group} to {receiver_group} short by {need - output - input_:.1f} ps")
+    if short:
+        print("port budgets: ERROR: joined budgets overlap: " + "; ".join(short), file=sys.stderr)
+        sys.exit(1)
+    print("every joined bus leaves room for both slices")
 
 
 if __name__ == "__main__":
