@@ -36,12 +36,83 @@ puts "took the clock pins of [dict size $macro_clocks] macros off the tree"
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# Hang every sink of a sprawling leaf on the nearest leaf driver of its own
+# tree. The builder leaves a few leftover clusters up to 91 um across, whose
+# far registers were clocked 57 ps after the mean and broke the port skew.
+set max_leaf_span 40
+set dbu [$chip getDbUnitsPerMicron]
+set leaf_drivers [dict create]
+foreach net [$chip getNets] {
+  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend leaf_drivers $tree [list $net {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+}
+set moved 0
+dict for {tree drivers} $leaf_drivers {
+  foreach driver $drivers {
+    set net [lindex $driver 0]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+    if {[llength $sinks] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= $max_leaf_span} continue
+    foreach iterm $sinks x $xs y $ys {
+      set best $net
+      set distance inf
+      foreach other $drivers {
+        lassign $other other_net other_x other_y
+        set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$length < $distance} {
+          set distance $length
+          set best $other_net
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+}
+
+# Remove the leaf buffers left without sinks
+set removed 0
+dict for {tree drivers} $leaf_drivers {
+  foreach driver $drivers {
+    set net [lindex $driver 0]
+    set loads 0
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$loads == 0 && $buffer ne ""} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+puts "hung $moved sinks of sprawling leaves on nearer leaves, removed $removed empty leaves"
+
 # Give each macro a clock buffer of its own at the logic edge, level with its
 # clock pins, fed from the net above the nearest leaf of its own net's tree.
 # Hung straight on a leaf, several macros shared one and were clocked 110 ps
 # late. A BUFx12f is needed because the two clock pins load it with 50 fF.
 source $build_dir/floorplan_numbers.tcl
-set dbu [$chip getDbUnitsPerMicron]
 dict for {macro pins} $macro_clocks {
   set pin_y 0
   foreach pin $pins {
