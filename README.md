@@ -4,7 +4,7 @@ Anser-CMP is a four-slice FP32 line compressor for a GPU's L2 write-back path, b
 
 ![Routed slice: cells, M2 and M3 wires, M4 to M6 wires](runs/anser_slice_route.png)
 
-The picture is the routed slice of commit 708dccb after its ECO, north up, three times side by side: the cells (flops green, logic blue, buffers orange, register files grey), the M2 and M3 wires, and the M4 to M6 wires (runs/anser_slice_rfpair.rst).
+The picture is the routed slice of commit cd78119 after its ECO, north up, three times side by side: the cells (flops green, logic blue, buffers orange, register files grey), the M2 and M3 wires, and the M4 to M6 wires (runs/anser_slice_budgets.rst).
 
 ![Routed top: M4 to M7 wires over the four slices and the column](runs/anser_top_route.png)
 
@@ -12,7 +12,7 @@ The second picture is the final top of commit 4339072, after its repair rounds, 
 
 ## Status
 
-The slice is signed off: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.885% against 1% (runs/anser_slice_rfpair.rst). Built again from an empty build folder on commit 706755c it repeats the figures of commit 708dccb exactly (runs/anser_top_route4.rst). The top is signed off too: routed to zero markers, repaired in two rounds on the routed database, streamed to GDS with the slices' layouts, and its full sign-off ends SIGNOFF PASS with all 29 checks, setup +2.1 ps and hold +4.0 ps (runs/anser_top_repair.rst). Flat timing across the hierarchy meets setup and hold in both modes.
+The slice is signed off on port budgets rebuilt from flat timing and split per bus: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.886% against 1% (runs/anser_slice_budgets.rst). The top was signed off on the slice of the plan's budgets: routed to zero markers, repaired in two rounds on the routed database, streamed to GDS with the slices' layouts, and its full sign-off ended SIGNOFF PASS with all 29 checks, setup +2.1 ps and hold +4.0 ps (runs/anser_top_repair.rst). Flat timing across the hierarchy met setup and hold in both modes. The top is being rebuilt on the new slice, so its figures below are still those of that build.
 
 The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), placed at 55.79% of its core. The top was first fixed at 379.35 x 175.5 um, but its column then held 66% after the clock tree and its first detailed route did not converge, so it is fixed again at 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
 
@@ -20,20 +20,20 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 |---|---|---|---|
 | line rate, lines of 64 bytes or less | at least 950 lines per 1,000 cycles | 969 | testbench `workload` (`signoff run --only bench`) |
 | line latency, worst slice position | at most 19 cycles | 16 | testbench `latency` |
-| slice timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +9.9 ps, hold +3.9 ps | slice sign-off (runs/anser_slice_rfpair.rst) |
+| slice timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +8.4 ps, hold +4.5 ps | slice sign-off (runs/anser_slice_budgets.rst) |
 | top timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +2.1 ps, hold +4.0 ps | top sign-off (runs/anser_top_repair.rst) |
 | flat timing, top with four slices, extracted | setup and hold met | func setup +2.5 ps, core reset into the slices +25.0 ps, hold +10.9 ps at SS and +3.9 ps at FF, shift hold +16.5 ps and +3.9 ps | `make flat-timing` (runs/anser_top_repair.rst) |
 | slice cells | about 25,000 | 22,252 at synthesis | slice sign-off, `size` |
 | top own cells | 32,000 planned, 48,000 in the synthesized netlist | 37,177 at synthesis | `make top-synth` |
-| slice utilization, placed cells and macros | 56% | 55.79% | `make measure-slice` |
+| slice utilization, placed cells and macros | 56% | 55.87% | `make measure-slice` |
 | plain channels between partitions | at most 10 um | 5.016 um between slices, 1.194 um from the inner slices to the metadata block | `make measure-top` |
-| SLVT share | at most 35% per level | slice 1 cell, top 1.92% (985 of 51,383 cells) | `make measure-slice`, `make measure-top` |
-| static IR drop | 1% slice, 2% top | slice 0.885% VDD and 0.881% VSS (sign-off); top 1.136% VDD and 1.395% VSS on the final top, each slice at its sign-off power (own measure), and 1.394% in the top's sign-off | slice sign-off, `ir`; `make measure-top`; top sign-off, `ir` |
+| SLVT share | at most 35% per level | slice 0 cells, top 1.92% (985 of 51,383 cells) | `make measure-slice`, `make measure-top` |
+| static IR drop | 1% slice, 2% top | slice 0.886% VDD and 0.882% VSS (own measure); top 1.136% VDD and 1.395% VSS on the final top, each slice at its sign-off power (own measure), and 1.394% in the top's sign-off | slice sign-off, `ir`; `make measure-top`; top sign-off, `ir` |
 | line coverage, branch coverage | 90% each | 100%, 99.75% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (27,848 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-Slice figures are from its sign-off run on commit 708dccb, repeated on commit 706755c (runs/signoff.csv). Top figures are from the build of commit 4339072 on that slice: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists and parasitics of that sign-off run (runs/anser_top_repair.rst). `make ci` passed (exit status 0) on commit f2252e4 in a clean clone with an empty HOME.
+Slice figures are from the build of commit cd78119: its sign-off run (runs/signoff.csv), `make measure-slice` and `make scan-slice`. Top figures are from the build of commit 4339072 on the slice of commit 708dccb, which carried the plan's budgets: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists and parasitics of that sign-off run (runs/anser_top_repair.rst). `make ci` passed (exit status 0) on commit 34be6d2 in a clean clone with an empty HOME.
 
 Closed:
 - The testbench passes at both levels, with coverage and mutant bars met, and the four-state run passes.
@@ -48,7 +48,7 @@ Closed:
 - Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included.
 
 Open:
-- The slice port budgets rebuilt from flat timing overrun the plan's in places (the core reset uses 402 ps of 400 ps, and `ftc_ing`, `cfg`, scan in and scan out are over), while the slice's constraints and sign-off configuration keep the plan's budgets (signoff/pending, runs/anser_top_repair.rst).
+- The slice carries port budgets rebuilt from flat timing and split per bus, and is signed off on them (runs/anser_slice_budgets.rst). The top rebuilt on that slice, its sign-off, flat timing and the joined-bus check of `make flat-timing` have not run to the end yet (signoff/pending). The core reset, functional scan out and the outer ingress bus keep under 20 ps at each level, and the slice is timed with a BUFx4 drive rather than the strip's slew (doc/plan.rst).
 - The repair rounds have known weaknesses, listed in runs/anser_top_repair.rst: nothing measures the last round when every round repairs, a round judges only func at SS and FF, and the round and try counts are not in the stage's key.
 - The top's timing on global-route parasitics does not foretell the routed timing (-69.5 ps against -125.9 ps on one floorplan, -202.2 ps against -237.6 ps on the next), and its capture flops in the column are clocked up to 100 ps before their launch flops on the worst paths. The tree's balance of the gated column branches is not examined yet.
 - The slice's ECO stage still makes one round of swaps in one session, which can read setup too well on nets that it touched. Its sign-off figures stand, because sign-off extracts afresh.
