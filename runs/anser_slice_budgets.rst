@@ -100,3 +100,72 @@ The slice rebuilt with that stage passes its full sign-off:
 
 The SLVT share stays at 0 of 26,228 logic cells, and ``make scan-slice``
 shifts all 10 chains of 402 flops.
+
+Top on the new slice
+--------------------
+
+The top was rebuilt from its floorplan on the new slice's views, with the
+stages of the first full pass and the repair-round changes of this pass
+(the last round measured, a pin that stops the route twice ends the stage,
+the round counts in the stage's key). Its own figures, at the slow corner
+for setup and the fast corner for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - global route
+     - -72.8 (TNS -8,297.7)
+     - +5.1
+     - no overflow
+   * - detailed route
+     - -118.3 extracted
+     - not read
+     - 0 markers, 3,597 s
+   * - threshold swaps, four rounds
+     - -11.7 (TNS -59.1)
+     - +2.55
+     - 776 cells to a faster flavour, 5 hold swaps
+   * - repair round 1, start and end
+     - -54.9, then +10.1 on estimates
+     - +2.55, then +4.0
+     - route in 2 tries (``u_slice1/ing_data[11]`` stopped the first), 1,346 s
+   * - repair round 2, start
+     - -30.5
+     - +4.0
+     - five scan-enable pins over the slew limit by 1.6 to 4.2 ps
+
+The threshold swaps read -11.7 ps on their own timing, and round 1 read
+-54.9 ps on the same routed parasitics. Round 1 also times each slice's core
+reset with 360 ps of setup from the slice's clock pin, which the swaps do
+not; whether that is the difference was not examined. Round 2 stopped in its
+setup repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place5023/Y'
+   and net 'net5023' at grid (232275, 158745): found route to 1 pins, expected 2
+   Error: eco_repair.tcl, 194 RSZ-0074
+
+The repair tried to buffer a net again from its global route, which the
+incremental global router held for only one of its two pins after round 1's
+detailed route. The stop left no final top, so the top's sign-off, its scan
+shift, its own measures and flat timing did not run on the new slice, and the
+joined-bus check of ``make flat-timing`` has not run on new flat timing.
+
+Open
+----
+
+- The repair round must get past RSZ-0074. A setup repair without
+  buffering for that session, or global routes read from the round's guides,
+  are the candidates. Neither has been tried.
+- Round 1 left -30.5 ps after its detailed route, where the first full
+  pass read -8.5 ps before its rounds. The worst paths were not read. The
+  core reset's 360 ps of setup at the slice pins was derived on the old
+  slice and was not measured again on the new one, whose budget gives the
+  reset 560 ps inside.
+- The port skew margin of the slice is 8.6 ps, and the late registers are
+  the same ones as before the leaf change.
