@@ -191,7 +191,11 @@ foreach pin_name $flat_hold_pins {
 # No buffer is taken out: on a trial run one removal, judged on the
 # placement estimate, left 45 pins in the congested north band over the
 # slew limit once routed and extracted
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+# From the second round on, buffering stops with RSZ-0074: it builds trees
+# from global routes that the last detailed route left reaching only some
+# of a net's pins. Those rounds size and swap only.
+set buffering [expr {$round == 1 ? {} : {-skip_buffering}}]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal {*}$buffering
 repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
 report_worst_slack -min
