@@ -156,12 +156,29 @@ detailed route. The stop left no final top, so the top's sign-off, its scan
 shift, its own measures and flat timing did not run on the new slice, and the
 joined-bus check of ``make flat-timing`` has not run on new flat timing.
 
+Second round without buffering
+------------------------------
+
+Catching the error and repairing again without buffering got past it, but
+the incremental global route then ended congested (GRT-0116), so the
+rounds after the first now repair setup without buffering from the start
+(commit 5f54e94). ``make top-gds`` on that commit repeated round 1 (-54.9 ps
+to +10.1 ps on estimates, its route again stopped once on
+``u_slice1/ing_data[11]``, 1,743 s for the second try), and round 2 took
+setup from -30.5 ps to +10.0 ps on its estimates with hold at +4.0 ps. One
+pin stayed over the slew limit after the round's repair,
+``load_slew791/A`` at 324.2 ps against 320 ps, so round 2 does not end the
+rounds. Round 2's detailed route was running when this record was written,
+and rounds 3 and the measuring round, the final stage, GDS, sign-off and
+flat timing of the rebuilt top had not run.
+
 Open
 ----
 
-- The repair round must get past RSZ-0074. A setup repair without
-  buffering for that session, or global routes read from the round's guides,
-  are the candidates. Neither has been tried.
+- The rounds from the second on repair setup without buffering to avoid
+  RSZ-0074. Whether the top closes that way is not known: its run had not
+  reached the final stage.
+- Round 2's repair left ``load_slew791/A`` 4.2 ps over the slew limit.
 - Round 1 left -30.5 ps after its detailed route, where the first full
   pass read -8.5 ps before its rounds. The worst paths were not read. The
   core reset's 360 ps of setup at the slice pins was derived on the old

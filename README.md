@@ -12,7 +12,7 @@ The second picture is the final top of commit 4339072, after its repair rounds, 
 
 ## Status
 
-The slice is signed off on port budgets rebuilt from flat timing and split per bus: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.886% against 1% (runs/anser_slice_budgets.rst). The top was signed off on the slice of the plan's budgets: routed to zero markers, repaired in two rounds on the routed database, streamed to GDS with the slices' layouts, and its full sign-off ended SIGNOFF PASS with all 29 checks, setup +2.1 ps and hold +4.0 ps (runs/anser_top_repair.rst). Flat timing across the hierarchy met setup and hold in both modes. The top's rebuild on the new slice stopped in its second repair round with an error of the repair (RSZ-0074), so it has no final database yet and its figures below are still those of that build (runs/anser_slice_budgets.rst).
+The slice is signed off on port budgets rebuilt from flat timing and split per bus: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.886% against 1% (runs/anser_slice_budgets.rst). The top was signed off on the slice of the plan's budgets: routed to zero markers, repaired in two rounds on the routed database, streamed to GDS with the slices' layouts, and its full sign-off ended SIGNOFF PASS with all 29 checks, setup +2.1 ps and hold +4.0 ps (runs/anser_top_repair.rst). Flat timing across the hierarchy met setup and hold in both modes. The top's rebuild on the new slice stopped in its second repair round with an error of the repair (RSZ-0074). From commit 5f54e94 the later rounds repair without buffering, which passed that round, but the rebuilt top has not reached its final stage, so it has no final database yet and its figures below are still those of that build (runs/anser_slice_budgets.rst).
 
 The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), placed at 55.79% of its core. The top was first fixed at 379.35 x 175.5 um, but its column then held 66% after the clock tree and its first detailed route did not converge, so it is fixed again at 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
 
@@ -48,7 +48,7 @@ Closed:
 - Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included.
 
 Open:
-- The slice carries port budgets rebuilt from flat timing and split per bus, and is signed off on them (runs/anser_slice_budgets.rst). The top rebuilt on that slice stopped in its second repair round (RSZ-0074 on `net5023`, setup -30.5 ps at the round's start), so its sign-off, flat timing and the joined-bus check of `make flat-timing` have not run on it, and `make` on this commit stops there (signoff/pending). The core reset, functional scan out and the outer ingress bus keep under 20 ps at each level, and the slice is timed with a BUFx4 drive rather than the strip's slew (doc/plan.rst).
+- The slice carries port budgets rebuilt from flat timing and split per bus, and is signed off on them (runs/anser_slice_budgets.rst). The top rebuilt on that slice stopped in its second repair round (RSZ-0074 on `net5023`, setup -30.5 ps at the round's start). The later rounds now repair without buffering, and the second round then reached +10.0 ps on its estimates, but its route and the later stages have not finished, so the top's sign-off, flat timing and the joined-bus check of `make flat-timing` have not run on the new slice (signoff/pending). The core reset, functional scan out and the outer ingress bus keep under 20 ps at each level, and the slice is timed with a BUFx4 drive rather than the strip's slew (doc/plan.rst).
 - The repair rounds have known weaknesses, listed in runs/anser_top_repair.rst: nothing measures the last round when every round repairs, a round judges only func at SS and FF, and the round and try counts are not in the stage's key.
 - The top's timing on global-route parasitics does not foretell the routed timing (-69.5 ps against -125.9 ps on one floorplan, -202.2 ps against -237.6 ps on the next), and its capture flops in the column are clocked up to 100 ps before their launch flops on the worst paths. The tree's balance of the gated column branches is not examined yet.
 - The slice's ECO stage still makes one round of swaps in one session, which can read setup too well on nets that it touched. Its sign-off figures stand, because sign-off extracts afresh.
