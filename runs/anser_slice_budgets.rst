@@ -168,9 +168,24 @@ to +10.1 ps on estimates, its route again stopped once on
 setup from -30.5 ps to +10.0 ps on its estimates with hold at +4.0 ps. One
 pin stayed over the slew limit after the round's repair,
 ``load_slew791/A`` at 324.2 ps against 320 ps, so round 2 does not end the
-rounds. Round 2's detailed route was running when this record was written,
-and rounds 3 and the measuring round, the final stage, GDS, sign-off and
-flat timing of the rebuilt top had not run.
+rounds. Round 2's route stopped once more on ``u_slice1/ing_data[11]`` and
+routed in its second try (1,319 s). Round 3 read the extracted route:
+
+.. code-block:: text
+
+   worst slack max 2.43
+   worst slack min 4.01
+   load_slew791/A                        320.00  324.21   -4.21 (VIOLATED)
+   col_ing_data[218]$_DFF_P_/SE          320.00  323.43   -3.43 (VIOLATED)
+   col_ing_data[224]$_DFF_P_/SE          320.00  323.22   -3.22 (VIOLATED)
+   col_ing_data[480]$_DFF_P_/SE          320.00  322.30   -2.30 (VIOLATED)
+   col_ing_data[477]$_DFF_P_/SE          320.00  321.60   -1.60 (VIOLATED)
+
+Setup and hold are met on the flow's own timing, and five pins on the
+column's scan-enable net remain up to 4.2 ps over the slew limit, which
+neither round's ``repair_design`` mended. Round 3's route was running when
+this record was written; the measuring round, the final stage, GDS, sign-off
+and flat timing of the rebuilt top had not run.
 
 Open
 ----
@@ -178,7 +193,10 @@ Open
 - The rounds from the second on repair setup without buffering to avoid
   RSZ-0074. Whether the top closes that way is not known: its run had not
   reached the final stage.
-- Round 2's repair left ``load_slew791/A`` 4.2 ps over the slew limit.
+- After round 2's route, ``load_slew791/A`` and four ``col_ing_data`` scan
+  enable pins stay 1.6 to 4.2 ps over the slew limit, which ``repair_design``
+  does not mend. A buffer split of that scan-enable net, as the rounds do for
+  capacitance, is the likely fix; it was not tried.
 - Round 1 left -30.5 ps after its detailed route, where the first full
   pass read -8.5 ps before its rounds. The worst paths were not read. The
   core reset's 360 ps of setup at the slice pins was derived on the old

@@ -48,7 +48,7 @@ Closed:
 - Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included.
 
 Open:
-- The slice carries port budgets rebuilt from flat timing and split per bus, and is signed off on them (runs/anser_slice_budgets.rst). The top rebuilt on that slice stopped in its second repair round (RSZ-0074 on `net5023`, setup -30.5 ps at the round's start). The later rounds now repair without buffering, and the second round then reached +10.0 ps on its estimates, but its route and the later stages have not finished, so the top's sign-off, flat timing and the joined-bus check of `make flat-timing` have not run on the new slice (signoff/pending). The core reset, functional scan out and the outer ingress bus keep under 20 ps at each level, and the slice is timed with a BUFx4 drive rather than the strip's slew (doc/plan.rst).
+- The slice carries port budgets rebuilt from flat timing and split per bus, and is signed off on them (runs/anser_slice_budgets.rst). The top rebuilt on that slice stopped in its second repair round (RSZ-0074 on `net5023`, setup -30.5 ps at the round's start). The later rounds now repair without buffering; after the second round's route the flow reads setup +2.4 ps and hold +4.0 ps, with five scan-enable pins in the column up to 4.2 ps over the slew limit, but the third round and the later stages have not finished, so the top's sign-off, flat timing and the joined-bus check of `make flat-timing` have not run on the new slice (signoff/pending). The core reset, functional scan out and the outer ingress bus keep under 20 ps at each level, and the slice is timed with a BUFx4 drive rather than the strip's slew (doc/plan.rst).
 - The repair rounds have known weaknesses, listed in runs/anser_top_repair.rst: nothing measures the last round when every round repairs, a round judges only func at SS and FF, and the round and try counts are not in the stage's key.
 - The top's timing on global-route parasitics does not foretell the routed timing (-69.5 ps against -125.9 ps on one floorplan, -202.2 ps against -237.6 ps on the next), and its capture flops in the column are clocked up to 100 ps before their launch flops on the worst paths. The tree's balance of the gated column branches is not examined yet.
 - The slice's ECO stage still makes one round of swaps in one session, which can read setup too well on nets that it touched. Its sign-off figures stand, because sign-off extracts afresh.
