@@ -28,7 +28,7 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 | slice utilization, placed cells and macros | 56% | 55.87% | `make measure-slice` |
 | plain channels between partitions | at most 10 um | 5.016 um between slices, 1.194 um from the inner slices to the metadata block | `make measure-top` |
 | SLVT share | at most 35% per level | slice 0 cells, top 1.92% (985 of 51,383 cells) | `make measure-slice`, `make measure-top` |
-| static IR drop | 1% slice, 2% top | slice 0.886% VDD and 0.882% VSS (own measure); top 1.136% VDD and 1.395% VSS on the final top, each slice at its sign-off power (own measure), and 1.394% in the top's sign-off | slice sign-off, `ir`; `make measure-top`; top sign-off, `ir` |
+| static IR drop | 1% slice, 2% top | slice 0.886% VDD and 0.882% VSS (own measure, passed in sign-off); top 1.136% VDD and 1.395% VSS on the final top, each slice at its sign-off power (own measure), and 1.394% in the top's sign-off | `make measure-slice`, slice sign-off, `ir`; `make measure-top`; top sign-off, `ir` |
 | line coverage, branch coverage | 90% each | 100%, 99.75% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (27,848 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
@@ -38,7 +38,7 @@ Slice figures are from the build of commit cd78119: its sign-off run (runs/signo
 Closed:
 - The testbench passes at both levels, with coverage and mutant bars met, and the four-state run passes.
 - The slice is signed off (SIGNOFF PASS, 27 checks): routing, DRC, LVS, electrical, timing in both modes at the slow and fast corners, equivalence, gate-level simulation, crossings, power, IR drop and placement.
-- The slice's corridor bands are fed by M6 pairs, and a third M5 pair crosses each compressed register file (sign-off drop 3.46%, then 1.07%, now 0.885%). No supply shape stands within a layer's spacing of a pin.
+- The slice's corridor bands are fed by M6 pairs, and a third M5 pair crosses each compressed register file (sign-off drop 3.46%, then 1.07%, then 0.885%, and 0.886% by the own measure on the current slice). No supply shape stands within a layer's spacing of a pin.
 - The own IR measure counts power as sign-off does, and on the same slice database it reads sign-off's drop to within 0.003 points.
 - The metadata controller's look-ahead set read is checked by an assertion over the ten bench runs (`make lookahead`, 11,073 cycles).
 - The scan chains of the final slice netlist shift a walking one, a walking zero and random bits through exactly their length.
