@@ -8,8 +8,8 @@ source flow/lib/route.tcl
 source flow/anser_top/stage.tcl
 set_thread_count $threads
 
-# Load the repaired route
-load_top_stage eco_route $timing_corners
+# Load the closing ECO's route
+load_top_stage eco_fix $timing_corners
 set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]

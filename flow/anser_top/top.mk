@@ -19,7 +19,7 @@ TOP_STAND_IN := $(TOP)/abstract/anser_slice.lef $(TOP)/abstract/anser_slice.lib
 TOP_THREADS ?= 10
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-global top-place top-clock top-report top-picture ci-top-place clean-top
+.PHONY: top-synth top-floorplan top-global top-place top-clock top-report top-picture top-route-picture ci-top-place clean-top
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -67,6 +67,10 @@ top-report: $(TOP)/place.odb
 top-picture: $(TOP)/place.odb
 	IMAGE_FILE=runs/anser_top_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/anser_top/image.tcl
 
+# The routed top's picture, with the layers that cross the slices
+top-route-picture: $(TOP)/final.odb
+	IMAGE_STAGE=final IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_FILE=runs/anser_top_route.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/anser_top/image.tcl
+
 # CI: the top through global placement, failing on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or an unconnected supply
 ci-top-place: $(TOP)/global.odb
@@ -81,12 +85,13 @@ clean-top:
 # Routing, final views and GDS
 #
 
-.PHONY: top-groute top-route top-eco top-eco-route top-final top-gds top-handoff
+.PHONY: top-groute top-route top-eco top-eco-route top-eco-fix top-final top-gds top-handoff
 
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-eco-route: $(TOP)/eco_route.odb
+top-eco-fix: $(TOP)/eco_fix.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -127,7 +132,7 @@ $(TOP)/eco.odb: $(TOP)/eco.key
 # nets that they touched, extracted for the next round. A round with nothing
 # to mend ends them. The detailed route can stop on a pin without an access
 # point, one pin a try, up to TOP_ECO_ROUTE_TRIES tries a round.
-TOP_REPAIR_ROUNDS ?= 3
+TOP_REPAIR_ROUNDS ?= 2
 TOP_ECO_ROUTE_TRIES ?= 12
 $(TOP)/eco_route.key: $(TOP)/eco.odb FORCE
 	$(call content_key,$(TOP)/eco.key flow/anser_top/eco_rounds.sh flow/anser_top/eco_repair.tcl flow/anser_top/eco_route.tcl flow/lib/route.tcl $(TOP_SETUP),rounds $(TOP_REPAIR_ROUNDS) tries $(TOP_ECO_ROUTE_TRIES))
@@ -139,8 +144,20 @@ $(TOP)/eco_route.odb: $(TOP)/eco_route.key
 	  bash flow/anser_top/eco_rounds.sh; \
 	echo "eco_route took $$(( $$(date +%s) - start )) s" | tee $(TOP)/logs/eco_route.time
 
-$(TOP)/final.key: $(TOP)/eco_route.odb FORCE
-	$(call content_key,$(TOP)/eco_route.key flow/anser_top/final.tcl flow/lib/route.tcl flow/lib/report.tcl $(TOP_SETUP))
+# Closing ECO on the repaired route: the loads of drivers that the routed
+# parasitics still show over their slew or capacitance limit are split with
+# a buffer, and the split nets routed again
+$(TOP)/eco_fix.key: $(TOP)/eco_route.odb FORCE
+	$(call content_key,$(TOP)/eco_route.key flow/anser_top/eco_fix.sh flow/anser_top/eco_fix.tcl flow/anser_top/route_tries.sh flow/anser_top/eco_route.tcl flow/lib/route.tcl $(TOP_SETUP),tries $(TOP_ECO_ROUTE_TRIES))
+
+$(TOP)/eco_fix.odb: STAGE_TIMEOUT = 7200
+$(TOP)/eco_fix.odb: $(TOP)/eco_fix.key
+	@start=$$(date +%s); \
+	BUILD_DIR=$(TOP) OPENROAD="$(OPENROAD)" TRIES=$(TOP_ECO_ROUTE_TRIES) bash flow/anser_top/eco_fix.sh; \
+	echo "eco_fix took $$(( $$(date +%s) - start )) s" | tee $(TOP)/logs/eco_fix.time
+
+$(TOP)/final.key: $(TOP)/eco_fix.odb FORCE
+	$(call content_key,$(TOP)/eco_fix.key flow/anser_top/final.tcl flow/lib/route.tcl flow/lib/report.tcl $(TOP_SETUP))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.key
 	$(call run_stage,final,$(OPENROAD) flow/anser_top/final.tcl)
