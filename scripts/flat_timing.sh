@@ -7,6 +7,10 @@
 set -u
 status=0
 
+# start from an empty folder, so that no figure of an earlier run is read
+rm -rf "${OUT:?}"
+mkdir -p "$OUT"
+
 # time each mode at both corners
 for mode in func shift; do
   for corner in slow fast; do
