@@ -22,7 +22,7 @@ run_step() {
 
 run_step extract
 run_step plan
-grep -E '^worst slack|loads, reaching|cells added|dropped the wires' "$logs/eco_fix_plan.log" || true
+grep -E '^worst slack|violators$|loads, reaching|cells added|dropped the wires' "$logs/eco_fix_plan.log" || true
 if [ -f "$BUILD_DIR/eco_fix_plan.clean" ]; then
   echo "nothing to split: $(cat "$BUILD_DIR/eco_fix_plan.clean")"
   stage=eco_route

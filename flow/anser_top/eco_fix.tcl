@@ -4,11 +4,14 @@
 # placement estimates, which read the long routed wires faster than
 # extraction: a wire-repair buffer of the scan enable tree drove 25 loads
 # over 68 um and left five pins up to 4.2 ps over the 320 ps slew limit
-# after the second round's route (build of commit 5f54e94). This stage
-# splits the loads of each driver with a slew or capacitance miss on the
-# routed parasitics: the loads farther from the driver than half its
-# farthest load move to a buffer placed at their centre, so that the long
-# wire carries one pin. The stage runs in steps of one session each:
+# after the second round's route (build of commit 5f54e94). Their listing
+# of violators also misses every capacitance violator (see violators
+# below). This stage splits the loads of each driver with a slew or
+# capacitance miss on the routed parasitics: the loads farther from the
+# driver than half its farthest load move to a buffer. For a slew miss the
+# buffer stands at their centre, so that the long wire carries one pin; for
+# a capacitance miss it stands beside the driver, so that the long wire
+# moves to the buffer. The stage runs in steps of one session each:
 #   extract  the repaired route's parasitics
 #   plan     the splits, placed among the locked cells, and the global
 #            route of the touched nets, saved as the round "fix" that
@@ -40,26 +43,49 @@ proc load_routed {stage spef} {
   }
 }
 
-# The pins of the slew and capacitance violators, parsed from the report.
-# A line that names a violation but does not parse stops the stage.
-proc violator_pins {report} {
-  set pins {}
+# The slew and capacitance violators, as a dict from pin to check, parsed
+# from the report of the worst pins of each check. The report's -violators
+# form lists no capacitance violator in this OpenROAD: on the final top of
+# this stage's first run it listed none where the worst-pins form showed
+# _55563_/Y at 24.00 fF against 23.04 fF, which sign-off failed. A line
+# that names a violation but does not parse stops the stage, and a list
+# that is full of violators stops it too, since it may have left some out.
+set violator_count_limit 1000
+proc violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -max_count $::violator_count_limit
+  }
+  set pins [dict create]
+  set counts [dict create slew 0 capacitance 0]
+  set check ""
   foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line in {{max slew} {max capacitance}}} {
+      set check [lindex $line 1]
+      continue
+    }
     if {![regexp {VIOLATED} $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+    if {$check eq "" || ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
       error "unparsed violator line: $line"
     }
-    lappend pins $pin
+    puts "$check violator: $line"
+    dict lappend pins $pin $check
+    dict incr counts $check
   }
-  return [lsort -unique $pins]
+  dict for {check count} $counts {
+    if {$count >= $::violator_count_limit} {
+      error "$count $check violators: the list may be cut short"
+    }
+    puts "$count $check violators"
+  }
+  return $pins
 }
 
 proc report_result {} {
   report_worst_slack -max
   report_worst_slack -min
-  with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
-  puts $violators
-  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [llength [violator_pins $violators]] $violators]
+  set pins [violators]
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] $pins]
 }
 
 switch -- $step {
@@ -72,12 +98,16 @@ switch -- $step {
     file delete -force $build_dir/eco_fix_plan.clean
     load_routed eco_route $build_dir/eco_route.spef
     set chip [ord::get_db_block]
-    lassign [report_result] setup_worst hold_worst violator_count violators
+    lassign [report_result] setup_worst hold_worst violators
 
     # Each violator's driver: the pin itself when it drives, else its net's
     # driver. A port-driven net has no cell to split from and stops the stage.
+    # A driver over its capacitance limit gets its buffer beside it, so that
+    # the long wire moves to the buffer; one whose loads see too slow a slew
+    # gets it at the far loads, so that the long wire carries one pin.
     set drivers [dict create]
-    foreach pin_name [violator_pins $violators] {
+    set beside [dict create]
+    dict for {pin_name checks} $violators {
       set pins [get_pins -quiet $pin_name]
       if {[llength $pins] != 1} {
         error "no single pin $pin_name in the design"
@@ -94,7 +124,11 @@ switch -- $step {
       if {$driver eq "NULL"} {
         error "$pin_name: its net [$net getName] has no driving cell to split its loads from"
       }
-      dict set drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $driver
+      set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      dict set drivers $driver_name $driver
+      if {"capacitance" in $checks && $driver eq $iterm} {
+        dict set beside $driver_name 1
+      }
     }
     if {![dict size $drivers]} {
       set handle [open $build_dir/eco_fix_plan.clean w]
@@ -125,8 +159,13 @@ switch -- $step {
       }
       set reach [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 0}]]
       set far [lmap load $loads {if {[lindex $load 0] > $reach / 2.0} {set load} else continue}]
-      set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
-      set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+      if {[dict exists $beside $driver_name]} {
+        set far_x $driver_x
+        set far_y $driver_y
+      } else {
+        set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+      }
       set name eco_fix_[incr split_count]
       # The database escapes the brackets of bus names; the timer's names do not
       set far_pins [get_pins -quiet [lmap load $far {string map {\\ {}} [lindex $load 3]}]]
@@ -194,7 +233,8 @@ switch -- $step {
   measure {
     set stage $::env(ECO_FIX_STAGE)
     load_routed $stage $build_dir/$stage.spef
-    lassign [report_result] setup_worst hold_worst violator_count
+    lassign [report_result] setup_worst hold_worst violators
+    set violator_count [dict size $violators]
     set handle [open $build_dir/eco_fix.measure w]
     puts $handle "$stage: setup $setup_worst, hold $hold_worst, slew or capacitance violators $violator_count"
     close $handle
