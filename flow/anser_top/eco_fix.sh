@@ -12,6 +12,11 @@ mkdir -p "$logs" "$BUILD_DIR/reports"
 rm -f "$BUILD_DIR/eco_fix.odb" "$BUILD_DIR/eco_fix.spef" "$BUILD_DIR/eco_fix.measure" \
   "$BUILD_DIR/eco_fix_plan.clean" "$BUILD_DIR/eco_route_pins_fix.txt"
 
+# The pins on which the stage's route stopped without an access point in
+# the run of commit 33150dd (flow/anser_top/eco_fix_pins.txt, one a line, as
+# the router names them) have their nets' wires dropped from the first try
+cp flow/anser_top/eco_fix_pins.txt "$BUILD_DIR/eco_route_pins_fix.txt"
+
 run_step() {
   local step=$1 log=$logs/eco_fix_$1.log
   echo "running eco_fix $step, log in $log"

@@ -11,7 +11,8 @@
 # driver than half its farthest load move to a buffer. For a slew miss the
 # buffer stands at their centre, so that the long wire carries one pin; for
 # a capacitance miss it stands beside the driver, so that the long wire
-# moves to the buffer. The stage runs in steps of one session each:
+# moves to the buffer. Scan inputs that flat timing reads short on hold get
+# a delay cell ahead of them (flat_hold_pins below). The stage runs in steps of one session each:
 #   extract  the repaired route's parasitics
 #   plan     the splits, placed among the locked cells, and the global
 #            route of the touched nets, saved as the round "fix" that
@@ -26,6 +27,20 @@ source flow/anser_top/stage.tcl
 set_thread_count $threads
 
 set split_cell BUFx6f_ASAP7_75t_R
+
+# Flat timing of the top signed off from commit 33150dd's build, with each
+# slice's netlist and parasitics, read hold short on these scan inputs of the
+# top's own chains, whose ports time from a register inside a slice: -15.8,
+# -3.9, -1.5 and -0.2 ps at their worst mode and corner, where the top's own
+# sign-off met hold. Each gets a delay cell of its own ahead of its pin, as
+# the repair rounds give col_ing_data[461].
+set flat_hold_pins {
+  {u_md_cache.g_set[124].plru_set_q[0]$_DFF_P_/SI}
+  {col_ing_data[438]$_DFF_P_/SI}
+  {u_md_cache.dirty_q[257]$_DFF_P_/SI}
+  {u_order_queue.entry_q[772]$_DFF_P_/SI}
+}
+set flat_hold_cell HB1xp67_ASAP7_75t_R
 set step $::env(ECO_FIX_STEP)
 
 # Load a routed stage at both corners with its extracted parasitics
@@ -130,11 +145,29 @@ switch -- $step {
         dict set beside $driver_name 1
       }
     }
-    if {![dict size $drivers]} {
+    # The flat hold pins that have no delay cell ahead of them yet
+    set hold_pins {}
+    foreach pin_name $flat_hold_pins {
+      set pins [get_pins -quiet $pin_name]
+      if {[llength $pins] != 1} {
+        error "no single flat hold pin $pin_name in the design"
+      }
+      set iterm [sta::sta_to_db_pin $pins]
+      set delayed 0
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $flat_hold_cell} { set delayed 1 }
+      }
+      if {$delayed} {
+        puts "$pin_name has its delay cell"
+      } else {
+        lappend hold_pins $pin_name
+      }
+    }
+    if {![dict size $drivers] && ![llength $hold_pins]} {
       set handle [open $build_dir/eco_fix_plan.clean w]
-      puts $handle "setup $setup_worst, hold $hold_worst, no slew or capacitance violators"
+      puts $handle "setup $setup_worst, hold $hold_worst, no slew or capacitance violators, every flat hold pin delayed"
       close $handle
-      puts "nothing to split"
+      puts "nothing to split or delay"
       exit
     }
 
@@ -142,6 +175,26 @@ switch -- $step {
     set before [dict create]
     foreach inst [$chip getInsts] {
       dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    }
+
+    # The one cell that an insertion added, whatever name it was given; its
+    # nets join the split nets
+    proc take_new_cell {what} {
+      set new_cells [lmap inst [$::chip getInsts] {
+        if {[dict exists $::before [$inst getName]] || [$inst getName] in $::placed_names} continue
+        set inst
+      }]
+      if {[llength $new_cells] != 1} {
+        error "$what: [llength $new_cells] new cells after the insertion"
+      }
+      set cell [lindex $new_cells 0]
+      lappend ::placed_names [$cell getName]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend ::split_nets [$iterm getNet]
+        }
+      }
+      return $cell
     }
 
     global_route -start_incremental
@@ -174,23 +227,21 @@ switch -- $step {
       }
       insert_buffer -buffer_cell $split_cell -load_pins $far_pins \
         -location [list [expr {$far_x / 1000.0}] [expr {$far_y / 1000.0}]] -buffer_name $name -net_name $name
-      # The new cell, whatever name the insertion gave it, and its two nets
-      set new_cells [lmap inst [$chip getInsts] {
-        if {[dict exists $before [$inst getName]] || [$inst getName] in $placed_names} continue
-        set inst
-      }]
-      if {[llength $new_cells] != 1} {
-        error "$driver_name: [llength $new_cells] new cells after the insertion"
-      }
-      set buffer [lindex $new_cells 0]
-      lappend placed_names [$buffer getName]
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend split_nets [$iterm getNet]
-        }
-      }
+      set buffer [take_new_cell $driver_name]
       puts [format "%s: %d of %d loads, reaching %.1f um, moved to %s at (%.1f, %.1f)" $driver_name \
         [llength $far] [llength $loads] [expr {$reach / 1000.0}] [$buffer getName] [expr {$far_x / 1000.0}] [expr {$far_y / 1000.0}]]
+    }
+
+    # A delay cell beside each flat hold pin, between it and its net. The
+    # delay cells are barred from mapping and repair, and freed here.
+    unset_dont_use [get_lib_cells */$flat_hold_cell]
+    foreach pin_name $hold_pins {
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      lassign [$iterm getAvgXY] -> x y
+      set name eco_fix_hold_[incr split_count]
+      insert_buffer -buffer_cell $flat_hold_cell -load_pins [get_pins $pin_name] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
+      puts "delay cell [[take_new_cell $pin_name] getName] ahead of $pin_name"
     }
 
     # Legalise the new cells only: every other cell is locked in place

@@ -148,7 +148,7 @@ $(TOP)/eco_route.odb: $(TOP)/eco_route.key
 # parasitics still show over their slew or capacitance limit are split with
 # a buffer, and the split nets routed again
 $(TOP)/eco_fix.key: $(TOP)/eco_route.odb FORCE
-	$(call content_key,$(TOP)/eco_route.key flow/anser_top/eco_fix.sh flow/anser_top/eco_fix.tcl flow/anser_top/route_tries.sh flow/anser_top/eco_route.tcl flow/lib/route.tcl $(TOP_SETUP),tries $(TOP_ECO_ROUTE_TRIES))
+	$(call content_key,$(TOP)/eco_route.key flow/anser_top/eco_fix.sh flow/anser_top/eco_fix.tcl flow/anser_top/eco_fix_pins.txt flow/anser_top/route_tries.sh flow/anser_top/eco_route.tcl flow/lib/route.tcl $(TOP_SETUP),tries $(TOP_ECO_ROUTE_TRIES))
 
 $(TOP)/eco_fix.odb: STAGE_TIMEOUT = 7200
 $(TOP)/eco_fix.odb: $(TOP)/eco_fix.key
