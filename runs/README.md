@@ -29,4 +29,6 @@ Each row is a run that decided something; its record is the .rst file named in t
 | top, repair rounds on the routed top | 4339072 | final, GDS, full sign-off (PASS) | +0.0021 (sign-off) | 0 | +0.0040 (sign-off) | 0 | 0 | 8,746 (sign-off) | anser_top_repair.rst |
 | slice on port budgets split per bus, sprawling clock leaves re-hung | cd78119 | final, GDS, full sign-off (PASS) | +0.0084 (sign-off) | 0 | +0.0045 (sign-off) | 0 | 0 | 3,700 (sign-off) | anser_slice_budgets.rst |
 | top on the slice of cd78119 | 8f429c7 | second repair round, stopped on RSZ-0074 | -0.0305 at the round's start | not read | +0.0040 | 0 (global) | 0 after the route and round 1 | not read | anser_slice_budgets.rst |
-| top on the slice of cd78119, later rounds without buffering | 5f54e94 | third repair round running (round 2 routed) | +0.0024 (round 2 route, extracted) | not read | +0.0040 | 0 (global) | 0 after round 2's route | not read | anser_slice_budgets.rst |
+| top on the slice of cd78119, later rounds without buffering | 5f54e94 | third repair round stopped on GRT-0116 (round 2 routed) | +0.0024 (round 2 route, extracted) | not read | +0.0040 | 0 (global) | 0 after round 2's route | not read | anser_slice_budgets.rst |
+| top on the slice of cd78119, closing ECO of one split | 174416a | final, GDS, full sign-off (FAIL: electrical, one pin over its capacitance limit) | +0.0102 (sign-off) | 0 | +0.0040 (sign-off) | 0 (global) | 0 | 8,718 (sign-off) | anser_top_closing.rst |
+| top, closing ECO listing capacitance violators | 33150dd | final, GDS, full sign-off (PASS); flat timing misses hold on 4 scan inputs | +0.0102 (sign-off) | 0 | +0.0040 (sign-off) | 0 (global) | 0 | 8,718 (sign-off) | anser_top_closing.rst |
