@@ -197,5 +197,46 @@ Delay cells for the flat hold pins
 
 The closing ECO now puts an HB1xp67 delay cell ahead of each of the four
 pins (commit 357fdf4), and drops up front the wires of the three nets whose
-pins stopped its route before. Its run was under way when this record was
-written.
+pins stopped its route before. Its run on that commit added six cells,
+routed in its first try (1,092 s; 1,298 s for the stage) and measured:
+
+.. code-block:: text
+
+   eco_route_fix: setup 2.4403812304285566e-12, hold 3.9755698733046074e-12, slew or capacitance violators 0
+
+The top's sign-off on that build passes all 29 checks again, and flat
+timing now meets setup and hold in both modes at both corners:
+
+.. code-block:: text
+
+   SIGNOFF PASS anser_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=8718.1 wire_length_um=6.3912e+05 power_mw=305.04
+            setup_slack_ns=0.010439 hold_slack_ns=0.003976 ...
+
+   func at slow    worst setup  9.2 ps, worst hold 9.1 ps  scan_in[62] -> order_addr[2]$_DFF_P_/SI
+   func at fast    worst hold   3.1 ps  l2a_data[240] -> u_l2a_ingress.held_q[240]$_DFF_P_/D
+   shift at slow   worst hold   7.0 ps  scan_in[62] -> order_addr[2]$_DFF_P_/SI
+   shift at fast   worst hold   4.0 ps  u_collector.entry_data_q[2288]$_DFF_P_/QN -> u_collector.entry_data_q[3059]$_DFF_P_/SI
+
+The port budgets rebuilt from it stay within the slice's in both modes and
+every joined bus leaves room for both slices (the same figures as above,
+to 0.1 ps). The worst path into each slice keeps +22.0 ps or more at SS
+(``u_slice3``, a scan input); the core reset's release is the worst into
+``u_slice1`` (+64.8 ps) and ``u_slice2`` (+47.6 ps). ``make measure-top``
+passes (SLVT 1,226 of 51,144 logic cells, 2.40%; static drop 1.135% VDD
+and 1.395% VSS, and 1.393% in sign-off) and ``make scan-top`` shifts all 72
+chains. The picture in the README is this final top.
+
+Open
+----
+
+- The result of the repair rounds in use was not rebuilt with two rounds;
+  see *Closing ECO stage*.
+- The repair rounds list violators with the ``-violators`` form, which
+  missed a capacitance violator here, and judge slew on extraction while
+  repairing it on placement estimates; the closing ECO catches both.
+- The flat hold pins are a fixed list in the closing ECO, taken from one
+  flat timing run; a rebuild that moves the top's scan inputs needs the
+  list taken again from flat timing.
+- The closing ECO's legalisation and route retries repeat code of the
+  repair rounds, kept apart here so that the rounds' key did not change.

@@ -8,32 +8,32 @@ The picture is the routed slice of commit cd78119 after its ECO, north up, three
 
 ![Routed top: M4 to M7 wires over the four slices and the column](runs/anser_top_route.png)
 
-The second picture is the final top of commit 33150dd, after its repair rounds and closing ECO (`make top-route-picture`), north up, with its M4 to M7 wires: the four slices, the column between them with the metadata memories in its middle band, and the ports on the north and south edges (runs/anser_top_closing.rst).
+The second picture is the final top of commit 357fdf4, after its repair rounds and closing ECO (`make top-route-picture`), north up, with its M4 to M7 wires: the four slices, the column between them with the metadata memories in its middle band, and the ports on the north and south edges (runs/anser_top_closing.rst).
 
 ## Status
 
-The slice is signed off on port budgets rebuilt from flat timing and split per bus: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.886% against 1% (runs/anser_slice_budgets.rst). The top, rebuilt on that slice, is routed to zero markers, repaired in two rounds on the routed database, closed by an ECO that splits the loads of the last slew and capacitance violators, and streamed to GDS with the slices' layouts; its full sign-off ends SIGNOFF PASS with all 29 checks, setup +10.2 ps and hold +4.0 ps (build of commit 33150dd, runs/anser_top_closing.rst). Flat timing of that build met setup in both modes and the joined-bus check, but missed hold by up to 15.8 ps on four scan inputs of the top's own chains, whose ports time from a register inside a slice. From commit 357fdf4 the closing ECO puts a delay cell ahead of each; that build was running when this was written, so the open miss stands (signoff/pending).
+The slice is signed off on port budgets rebuilt from flat timing and split per bus: it is routed, streamed to GDS and passes all 27 checks of its sign-off, with a static drop of 0.886% against 1% (runs/anser_slice_budgets.rst). The top, rebuilt on that slice, is routed to zero markers, repaired in two rounds on the routed database, closed by an ECO that splits the loads of the last slew and capacitance violators and puts delay cells ahead of four scan inputs that flat timing read short on hold, and streamed to GDS with the slices' layouts. Its full sign-off ends SIGNOFF PASS with all 29 checks, setup +10.4 ps and hold +4.0 ps, and flat timing across the hierarchy meets setup and hold in both modes at both corners, with the port budgets and the joined buses holding (build of commit 357fdf4, runs/anser_top_closing.rst). Nothing is pending at either level.
 
-The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), placed at 55.79% of its core. The top was first fixed at 379.35 x 175.5 um, but its column then held 66% after the clock tree and its first detailed route did not converge, so it is fixed again at 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
+The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), its placed cells and macros at 55.87% of its core (build of commit cd78119). The top was first fixed at 379.35 x 175.5 um, but its column then held 66% after the clock tree and its first detailed route did not converge, so it is fixed again at 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | line rate, lines of 64 bytes or less | at least 950 lines per 1,000 cycles | 969 | testbench `workload` (`signoff run --only bench`) |
 | line latency, worst slice position | at most 19 cycles | 16 | testbench `latency` |
 | slice timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +8.4 ps, hold +4.5 ps | slice sign-off (runs/anser_slice_budgets.rst) |
-| top timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +10.2 ps, hold +4.0 ps | top sign-off (runs/anser_top_closing.rst) |
-| flat timing, top with four slices, extracted | setup and hold met | func setup +9.2 ps, every path into the slices, the core reset's release included, +21.7 ps or more; hold missed on four top scan inputs, worst -14.1 ps at SS and -1.2 ps at FF in func, -15.8 ps at SS in shift, +3.3 ps at FF in shift | `make flat-timing` (runs/anser_top_closing.rst) |
+| top timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +10.4 ps, hold +4.0 ps | top sign-off (runs/anser_top_closing.rst) |
+| flat timing, top with four slices, extracted | setup and hold met | func setup +9.2 ps, every path into the slices (the core reset's release included) +22.0 ps or more; hold +9.1 ps at SS and +3.1 ps at FF, shift hold +7.0 ps and +4.0 ps | `make flat-timing` (runs/anser_top_closing.rst) |
 | slice cells | about 25,000 | 22,252 at synthesis | slice sign-off, `size` |
 | top own cells | 32,000 planned, 48,000 in the synthesized netlist | 37,177 at synthesis | `make top-synth` |
 | slice utilization, placed cells and macros | 56% | 55.87% | `make measure-slice` |
 | plain channels between partitions | at most 10 um | 5.016 um between slices, 1.194 um from the inner slices to the metadata block | `make measure-top` |
-| SLVT share | at most 35% per level | slice 0 cells, top 2.40% (1,226 of 51,140 cells) | `make measure-slice`, `make measure-top` |
+| SLVT share | at most 35% per level | slice 0 cells, top 2.40% (1,226 of 51,144 cells) | `make measure-slice`, `make measure-top` |
 | static IR drop | 1% slice, 2% top | slice 0.886% VDD and 0.882% VSS (own measure, passed in sign-off); top 1.135% VDD and 1.395% VSS on the final top, each slice at its sign-off power (own measure), and 1.393% in the top's sign-off | `make measure-slice`, slice sign-off, `ir`; `make measure-top`; top sign-off, `ir` |
 | line coverage, branch coverage | 90% each | 100%, 99.75% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (27,848 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-Slice figures are from the build of commit cd78119: its sign-off run (runs/signoff.csv), `make measure-slice` and `make scan-slice`. Top figures are from the build of commit 33150dd on the slice of commit cd78119: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists and parasitics of that sign-off run (runs/anser_top_closing.rst). `make ci` passed (exit status 0) on commit 3e484b5 in a clean clone with an empty HOME.
+Slice figures are from the build of commit cd78119: its sign-off run (runs/signoff.csv), `make measure-slice` and `make scan-slice`. Top figures are from the build of commit 357fdf4 on the slice of commit cd78119: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists and parasitics of that sign-off run (runs/anser_top_closing.rst). `make ci` passed (exit status 0) on commit 3e484b5 in a clean clone with an empty HOME.
 
 Closed:
 - The testbench passes at both levels, with coverage and mutant bars met, and the four-state run passes.
@@ -44,12 +44,12 @@ Closed:
 - The scan chains of the final slice netlist shift a walking one, a walking zero and random bits through exactly their length.
 - The top on the new slice is routed to zero markers (3,597 s on 10 threads), repaired in two rounds and a closing ECO whose detailed routes also end at zero markers, and streamed to GDS with the slices' layouts. Its full sign-off passes (SIGNOFF PASS, 29 checks), and its 72 scan chains shift through their length on the final netlists.
 - The ECO stage chooses threshold swaps in rounds, each measured on the extracted parasitics, and slows drivers for hold. On the routed top it took setup from -237.6 ps to -8.5 ps with 566 swaps to SLVT.
-- The top's repair rounds place buffers, larger cells and a delay cell among the locked cells and route the touched nets again; on the new slice two rounds took setup from -54.9 ps to +2.4 ps on the flow's own timing. The closing ECO (`make top-eco-fix`) then split the loads of the scan-enable wire buffer left over the slew limit and of `_55563_` over its capacitance limit.
-- Flat timing meets setup in both modes at SS, the core reset's release into the slices included, and the slice port budgets and the four joined buses hold on it.
+- The top's repair rounds place buffers, larger cells and a delay cell among the locked cells and route the touched nets again; on the new slice two rounds took setup from -54.9 ps to +2.4 ps on the flow's own timing. The closing ECO (`make top-eco-fix`) then split the loads of the scan-enable wire buffer left over the slew limit and of `_55563_` over its capacitance limit, which the first sign-off of the closed top failed.
+- Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included, and the slice port budgets and the four joined buses hold on it. Four top scan inputs that it read short on hold (up to -15.8 ps on the build of commit 33150dd) have a delay cell each.
 
 Open:
-- Flat timing of the signed-off top misses hold on four scan inputs of the top's own chains (`u_md_cache.g_set[124].plru_set_q[0]` -15.8 ps, `col_ing_data[438]` -3.9 ps, `u_md_cache.dirty_q[257]` -1.5 ps, `u_order_queue.entry_q[772]` -0.2 ps, each worst in shift at SS), whose ports time from a register inside a slice, which the top's own constraints do not see (signoff/pending). The closing ECO of commit 357fdf4 puts a delay cell ahead of each; its build had not finished when this was written.
-- The core reset, functional scan out and the outer ingress bus keep under 20 ps at each level, and the slice is timed with a BUFx4 drive rather than the strip's slew (doc/plan.rst). The repair rounds' 360 ps of setup at the slice reset pins was derived on the old slice and not derived again; flat timing meets the release on the new one.
+- The flat hold pins are a fixed list in the closing ECO, taken from one flat timing run; a rebuild that moves the top's scan inputs needs the list taken again.
+- The core reset, functional scan out and the outer ingress bus keep under 20 ps at each level, and the slice is timed with a BUFx4 drive rather than the strip's slew (doc/plan.rst). The slice's port skew is 41.4 ps against its 50 ps limit, with the same late registers as before its clock leaves were re-hung. The repair rounds' 360 ps of setup at the slice reset pins was derived on the old slice and not derived again; flat timing meets the release on the new one.
 - The repair rounds have known weaknesses (runs/anser_top_repair.rst, runs/anser_top_closing.rst): a round judges only func at SS and FF; from the second round on they repair setup without buffering, to avoid RSZ-0074; their listing of violators (`report_check_types -violators`) missed a capacitance violator that the worst-pins form shows, so their capacitance split and their clean test can miss one; they judge slew on extraction but repair it on placement estimates. The round result in use is round 2 of the run with three rounds, whose third round stopped on GRT-0116; the stage's key was written for two rounds without running the rounds again (runs/anser_top_closing.rst). The route's retries past pins without an access point cost 13 to 15 minutes a try. The closing ECO's cell legalisation and route retries repeat those of the rounds (`duplicates`), kept apart so that the rounds' key did not change.
 - The top's timing on global-route parasitics does not foretell the routed timing (-69.5 ps against -125.9 ps on one floorplan, -202.2 ps against -237.6 ps on the next), and its capture flops in the column are clocked up to 100 ps before their launch flops on the worst paths. The tree's balance of the gated column branches is not examined yet.
 - The slice's ECO stage still makes one round of swaps in one session, which can read setup too well on nets that it touched. Its sign-off figures stand, because sign-off extracts afresh.

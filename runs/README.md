@@ -32,3 +32,4 @@ Each row is a run that decided something; its record is the .rst file named in t
 | top on the slice of cd78119, later rounds without buffering | 5f54e94 | third repair round stopped on GRT-0116 (round 2 routed) | +0.0024 (round 2 route, extracted) | not read | +0.0040 | 0 (global) | 0 after round 2's route | not read | anser_slice_budgets.rst |
 | top on the slice of cd78119, closing ECO of one split | 174416a | final, GDS, full sign-off (FAIL: electrical, one pin over its capacitance limit) | +0.0102 (sign-off) | 0 | +0.0040 (sign-off) | 0 (global) | 0 | 8,718 (sign-off) | anser_top_closing.rst |
 | top, closing ECO listing capacitance violators | 33150dd | final, GDS, full sign-off (PASS); flat timing misses hold on 4 scan inputs | +0.0102 (sign-off) | 0 | +0.0040 (sign-off) | 0 (global) | 0 | 8,718 (sign-off) | anser_top_closing.rst |
+| top, closing ECO with delay cells at four flat hold pins | 357fdf4 | final, GDS, full sign-off (PASS); flat timing met | +0.0104 (sign-off) | 0 | +0.0040 (sign-off) | 0 (global) | 0 | 8,718 (sign-off) | anser_top_closing.rst |
