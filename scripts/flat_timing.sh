@@ -15,7 +15,6 @@ mkdir -p "$OUT"
 for mode in func shift; do
   for corner in slow fast; do
     log=$OUT/${mode}_${corner}.log
-    mkdir -p "$OUT"
     echo "flat timing: $mode at $corner, log in $log"
     MODE=$mode CORNER=$corner timeout "${FLAT_TIMEOUT:-1200}" sta -no_init -exit -threads "${THREADS:-4}" \
       scripts/flat_timing.tcl > "$log" 2>&1

@@ -5,14 +5,15 @@
 # extraction: a wire-repair buffer of the scan enable tree drove 25 loads
 # over 68 um and left five pins up to 4.2 ps over the 320 ps slew limit
 # after the second round's route (build of commit 5f54e94). Their listing
-# of violators also misses every capacitance violator (see violators
-# below). This stage splits the loads of each driver with a slew or
-# capacitance miss on the routed parasitics: the loads farther from the
-# driver than half its farthest load move to a buffer. For a slew miss the
-# buffer stands at their centre, so that the long wire carries one pin; for
-# a capacitance miss it stands beside the driver, so that the long wire
-# moves to the buffer. Scan inputs that flat timing reads short on hold get
-# a delay cell ahead of them (flat_hold_pins below). The stage runs in steps of one session each:
+# of violators can also miss a capacitance violator (see violators below).
+# This stage splits the loads of each driver with a slew or capacitance
+# miss on the routed parasitics: the loads farther from the driver than
+# half its farthest load move to a buffer. For a slew miss the buffer
+# stands at their centre, so that the long wire carries one pin; for a
+# capacitance miss it stands beside the driver, so that the long wire moves
+# to the buffer. Scan inputs that flat timing reads short on hold get a
+# delay cell ahead of them (flat_hold_pins below). The stage runs in steps
+# of one session each:
 #   extract  the repaired route's parasitics
 #   plan     the splits, placed among the locked cells, and the global
 #            route of the touched nets, saved as the round "fix" that
@@ -60,9 +61,10 @@ proc load_routed {stage spef} {
 
 # The slew and capacitance violators, as a dict from pin to check, parsed
 # from the report of the worst pins of each check. The report's -violators
-# form lists no capacitance violator in this OpenROAD: on the final top of
-# this stage's first run it listed none where the worst-pins form showed
-# _55563_/Y at 24.00 fF against 23.04 fF, which sign-off failed. A line
+# form can miss a capacitance violator in this OpenROAD: on the repaired
+# route of commit 5f54e94's build it listed none where the worst-pins form
+# showed _55563_/Y at 24.00 fF against 23.04 fF, which sign-off failed,
+# though it had listed _55300_/Y on an earlier build. A line
 # that names a violation but does not parse stops the stage, and a list
 # that is full of violators stops it too, since it may have left some out.
 set violator_count_limit 1000

@@ -50,7 +50,7 @@ Closed:
 Open:
 - The flat hold pins are a fixed list in the closing ECO, taken from one flat timing run; a rebuild that moves the top's scan inputs needs the list taken again.
 - The core reset, functional scan out and the outer ingress bus keep under 20 ps at each level, and the slice is timed with a BUFx4 drive rather than the strip's slew (doc/plan.rst). The slice's port skew is 41.4 ps against its 50 ps limit, with the same late registers as before its clock leaves were re-hung. The repair rounds' 360 ps of setup at the slice reset pins was derived on the old slice and not derived again; flat timing meets the release on the new one.
-- The repair rounds have known weaknesses (runs/anser_top_repair.rst, runs/anser_top_closing.rst): a round judges only func at SS and FF; from the second round on they repair setup without buffering, to avoid RSZ-0074; their listing of violators (`report_check_types -violators`) missed a capacitance violator that the worst-pins form shows, so their capacitance split and their clean test can miss one; they judge slew on extraction but repair it on placement estimates. The round result in use is round 2 of the run with three rounds, whose third round stopped on GRT-0116; the stage's key was written for two rounds without running the rounds again (runs/anser_top_closing.rst). The route's retries past pins without an access point cost 13 to 15 minutes a try. The closing ECO's cell legalisation and route retries repeat those of the rounds (`duplicates`), kept apart so that the rounds' key did not change.
+- The repair rounds have known weaknesses (runs/anser_top_repair.rst, runs/anser_top_closing.rst): a round judges only func at SS and FF; from the second round on they repair setup without buffering, to avoid RSZ-0074; their listing of violators (`report_check_types -violators`) missed a capacitance violator that the worst-pins form shows, so their capacitance split and their clean test can miss one; they judge slew on extraction but repair it on placement estimates. The round result in use is round 2 of the run with three rounds, whose third round stopped on GRT-0116; the stage's key was written for two rounds without running the rounds again (runs/anser_top_closing.rst). The route's retries past pins without an access point cost 13 to 15 minutes a try. The closing ECO's cell legalisation and route retries repeat those of the rounds (`duplicates`), and the delay cells for flat hold pins are placed in two stages (`col_ing_data[461]` by the rounds, four pins by the closing ECO); both were kept apart so that the rounds' key did not change, and belong in one place at the rounds' next rebuild.
 - The top's timing on global-route parasitics does not foretell the routed timing (-69.5 ps against -125.9 ps on one floorplan, -202.2 ps against -237.6 ps on the next), and its capture flops in the column are clocked up to 100 ps before their launch flops on the worst paths. The tree's balance of the gated column branches is not examined yet.
 - The slice's ECO stage still makes one round of swaps in one session, which can read setup too well on nets that it touched. Its sign-off figures stand, because sign-off extracts afresh.
 - Known weaknesses of the tests: four mutants survive that no port-level test within the specification can show (the core reset synchronizer's first stage never reset, because the specification bounds the first ready only from below; `egr_bytes` while `egr_valid` is low; a compressed-buffer read on a raw beat, whose data is never used; a tag-clear count bit); the assertion on the metadata controller's look-ahead set read (`make lookahead`, in every cycle in which a victim choice or a flush scan uses it, over all ten bench runs) is bound into the RTL outside sign-off and is absent from the mutant and gate-level runs, and it compares the read with the set's own flops, which leaves a wrong update of those flops to the scoreboard; the four-state run does not fail when `md_req_ready` or `ahb_htrans` is X; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack.
