@@ -227,8 +227,8 @@ passes (SLVT 1,226 of 51,144 logic cells, 2.40%; static drop 1.135% VDD
 and 1.395% VSS, and 1.393% in sign-off) and ``make scan-top`` shifts all 72
 chains. The picture in the README is this final top.
 
-After comment-only edits to the closing ECO's script (commit after
-e986600), ``make top-gds`` ran the stage, the final stage and GDS again from
+After comment-only edits to the closing ECO's script (commit
+37cc49c), ``make top-gds`` ran the stage, the final stage and GDS again from
 the same repaired route: the route took its first try again (1,090 s), the
 measure read the same figures, and the final DEF and netlist came out
 byte for byte the same as those signed off.

@@ -33,7 +33,7 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (27,848 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-Slice figures are from the build of commit cd78119: its sign-off run (runs/signoff.csv), `make measure-slice` and `make scan-slice`. Top figures are from the build of commit 357fdf4 on the slice of commit cd78119: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists and parasitics of that sign-off run (runs/anser_top_closing.rst). `make ci` passed (exit status 0) on commit e986600 in a clean clone with an empty HOME.
+Slice figures are from the build of commit cd78119: its sign-off run (runs/signoff.csv), `make measure-slice` and `make scan-slice`. Top figures are from the build of commit 357fdf4 on the slice of commit cd78119: its sign-off run, `make scan-top`, `make measure-top`, and flat timing on the netlists and parasitics of that sign-off run (runs/anser_top_closing.rst). `make ci` passed (exit status 0) on commit 37cc49c in a clean clone with an empty HOME.
 
 Closed:
 - The testbench passes at both levels, with coverage and mutant bars met, and the four-state run passes.
