@@ -6,12 +6,15 @@
 # the repaired route, with the slices' own netlist and parasitics, reads
 # short on hold. The top's scan inputs need these: their input delay counts
 # from a register inside a slice, which the top's own timing does not see,
-# so its hold repair can leave them short. The stage runs in steps of one
-# session each:
+# so its hold repair can leave them short. The cells of the paths that
+# still miss setup are sized too, judged on the routed parasitics rather
+# than on the placement estimates of the repair rounds. The stage runs in
+# steps of one session each:
 #   extract  the repaired route's parasitics and netlist
-#   plan     the splits and delay cells, placed among the locked cells, and
-#            the global route of the touched nets, saved as the round "fix"
-#            that flow/anser_top/eco_route.tcl routes in detail
+#   plan     the splits, delay cells and sized cells, placed among the
+#            locked cells, and the global route of the touched nets, saved
+#            as the round "fix" that flow/anser_top/eco_route.tcl routes in
+#            detail
 #   measure  the timing, slew and capacitance of the result
 
 source flow/anser_top/setup.tcl
@@ -48,6 +51,97 @@ proc read_flat_hold_pins {path} {
   return [lsort -unique $pins]
 }
 
+# The design's worst slack of a delay type, in ps
+proc worst_ps {type} {
+  return [expr {[sta::worst_slack_cmd $type] * 1e12}]
+}
+
+# The masters that may stand in for a cell on a setup path: the same
+# function at any drive strength and in any of the flavours, whose pins match
+# and which are not barred. Names run FUNCTIONxDRIVE_ASAP7_75t_FLAVOUR.
+proc stand_in_masters {master} {
+  set name [$master getName]
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $name -> function]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set suffixes [lmap flavour $::flavours {dict get $::kit_cell_suffix $flavour}]
+  set masters {}
+  foreach lib_cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
+    set other [get_name $lib_cell]
+    if {$other eq $name || $other in $masters} continue
+    if {![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_(\[A-Z\]+)\$" $other -> suffix] || $suffix ni $suffixes} continue
+    if {[llength [lmap pattern $::dont_use_cells {expr {[string match $pattern $other] ? 1 : [continue]}}]]} continue
+    set candidate [[ord::get_db] findMaster $other]
+    if {$candidate eq "NULL" || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+    lappend masters $other
+  }
+  return $masters
+}
+
+# Size the cells of the paths that miss setup by margin at the slow corner,
+# judged on the routed parasitics: each cell on the worst paths takes the
+# stand-in master that gains most, either 0.5 ps of worst slack, or 1 ps of
+# total negative slack with the worst slack kept, and that leaves hold at
+# the fast corner above hold_margin or no worse. The repair rounds judge
+# their moves on placement estimates, which read the worst paths about
+# 30 ps faster than the extraction of their route. Returns each changed
+# cell's new master.
+proc size_on_extraction {margin hold_margin passes} {
+  set chip [ord::get_db_block]
+  set changed [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {$name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+    if {![llength $names]} break
+    set gained 0
+    foreach name $names {
+      set inst [$chip findInst $name]
+      if {$inst eq "NULL" || [$inst isFixed] || [$inst isBlock] || [$inst isDoNotTouch]} continue
+      set master [$inst getMaster]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|HB)} [$master getName]]} continue
+      set original [$master getName]
+      set worst [worst_ps max]
+      set total [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+      set hold [worst_ps min]
+      set best $original
+      set best_worst $worst
+      set best_total $total
+      foreach other [stand_in_masters $master] {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$other] 0]
+        set other_worst [worst_ps max]
+        set other_total [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+        set other_hold [worst_ps min]
+        if {$other_hold < $hold_margin && $other_hold < $hold} continue
+        if {$other_worst > $best_worst + 0.5 || ($other_worst >= $best_worst && $other_total > $best_total + 1.0)} {
+          set best $other
+          set best_worst $other_worst
+          set best_total $other_total
+        }
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
+      if {$best ne $original} {
+        puts [format "%s: %s to %s, worst setup %.1f to %.1f ps, total %.1f to %.1f ps" \
+          $name $original $best $worst $best_worst $total $best_total]
+        dict set changed $name $best
+        incr gained
+      }
+    }
+    puts "pass $pass: $gained of [llength $names] cells changed"
+    if {!$gained} break
+  }
+  return $changed
+}
+
 switch -- $step {
   extract {
     # Extraction drops the router's patches, so this session writes no database
@@ -80,11 +174,14 @@ switch -- $step {
         lappend hold_pins $pin_name
       }
     }
-    if {![dict size $drivers] && ![llength $hold_pins]} {
+    # Cells on setup paths are sized below where the worst slack is under
+    # this margin, in ps
+    set size_margin 5
+    if {$setup_worst * 1e12 >= $size_margin && ![dict size $drivers] && ![llength $hold_pins]} {
       set handle [open $build_dir/eco_fix_plan.clean w]
       puts $handle "setup $setup_worst, hold $hold_worst, no slew or capacitance violators, no flat hold pin to delay"
       close $handle
-      puts "nothing to split or delay"
+      puts "nothing to size, split or delay"
       exit
     }
     set cells_before [note_cells]
@@ -109,6 +206,11 @@ switch -- $step {
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
       puts "delay cell $name ahead of $pin_name"
     }
+
+    # Size the cells of the paths that still miss setup, last, since buffer
+    # insertion after a cell's master has changed stops (EST-0104)
+    set sized [size_on_extraction $size_margin 4 4]
+    puts "[dict size $sized] cells sized"
 
     # Legalise the new cells, drop the wires of the nets they touch, route
     # those globally and save the guides for the detailed route. The
