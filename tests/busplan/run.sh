@@ -55,29 +55,21 @@ expect_line() {
   fi
 }
 
-# Expect a line of a case's log to equal the real run's line
+# Expect a line of a case's log to equal the real run's line, or with mode
+# verdict only its first word, the verdict, with the figures free to differ
 expect_unchanged() {
-  local name=$1 pattern=$2 real
+  local name=$1 pattern=$2 mode=${3:-line} real case
   expectations=$((expectations + 1))
   real=$(grep -- "$pattern" "$OUT/real/bus_plan.log" | head -n 1)
-  if [ -n "$real" ] && grep -q -x -F -- "$real" "$OUT/$name/bus_plan.log"; then
-    echo "PASS  $name: unchanged: $(echo "$real" | cut -c1-140)"
-  else
-    echo "FAIL  $name: the line matching '$pattern' differs from the real run's"
-    misses=$((misses + 1))
+  case=$(grep -- "$pattern" "$OUT/$name/bus_plan.log" | head -n 1)
+  if [ "$mode" = verdict ]; then
+    real=${real%% *}
+    case=${case%% *}
   fi
-}
-
-# Expect a line of a case's log to keep the real run's verdict, its figures aside
-expect_same_verdict() {
-  local name=$1 pattern=$2 real case
-  expectations=$((expectations + 1))
-  real=$(grep -- "$pattern" "$OUT/real/bus_plan.log" | head -n 1 | cut -d' ' -f1)
-  case=$(grep -- "$pattern" "$OUT/$name/bus_plan.log" | head -n 1 | cut -d' ' -f1)
   if [ -n "$real" ] && [ "$real" = "$case" ]; then
-    echo "PASS  $name: still $real: $(grep -- "$pattern" "$OUT/$name/bus_plan.log" | head -n 1 | cut -c1-140)"
+    echo "PASS  $name: unchanged $mode: $(grep -- "$pattern" "$OUT/$name/bus_plan.log" | head -n 1 | cut -c1-140)"
   else
-    echo "FAIL  $name: the line matching '$pattern' reads '$case' where the real run reads '$real'"
+    echo "FAIL  $name: the line matching '$pattern' reads '$(echo "$case" | cut -c1-140)' where the real run reads '$(echo "$real" | cut -c1-140)'"
     misses=$((misses + 1))
   fi
 }
@@ -211,7 +203,7 @@ $encoder end'
 run_check tracks "$plan" "$OUT/tracks.odb"
 expect_failure tracks
 expect_line tracks '^FAIL  corridor ingress in anser_slice, raw buffer tracks: .*(.*ftc_ing_data\[0\]'
-expect_same_verdict tracks '^[A-Z]*  corridor ingress in anser_slice, band: '
+expect_unchanged tracks '^[A-Z]*  corridor ingress in anser_slice, band: ' verdict
 
 echo "bus plan test: $misses of $expectations expectations missed"
 [ "$misses" -eq 0 ]

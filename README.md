@@ -72,7 +72,7 @@ The project needs the `signoff` command, which is its sign-off, together with Yo
 
 `make signoff` rebuilds both levels to GDS from the committed files, ECOs included, runs `signoff run` in full on signoff/anser_slice.toml while the top builds and then on signoff/anser_top.toml, then runs `scan-slice`, `scan-top`, `measure-slice`, `measure-top`, `flat-timing` and `bus-plan`, and ends with a summary of each level's verdict and figures and each check's result (build/signoff/summary.txt). It fails when any of them fails. Every stage and each sign-off run resumes when the content of its inputs is unchanged, so a run that stops goes on from where it was. `make handoff` writes each level's hand-off folder (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode) under `build/<level>/handoff`.
 
-`make slice` builds the slice from RTL through placement, clock tree, routing, the ECO stage, fill and GDS, and writes its views from the final database, one corner a session. `make top-place`, `top-clock`, `top-groute`, `top-route`, `top-eco`, `top-eco-route`, `top-eco-fix`, `top-final` and `top-gds` build the top from the slice's views, and `make scan-slice`, `scan-top`, `measure-slice`, `measure-top` and `flat-timing` run the project's own checks. Every stage saves a database under `build/` and reruns only when the content of its inputs changes. Each level runs on a pinned thread count (`SLICE_THREADS` 4, `TOP_THREADS` 10), and the slice's detailed route on one of its own (`SLICE_ROUTE_THREADS` 12). The slice's detailed route gave the same markers in every iteration and the same sign-off figures on 12 threads as on 4. `make top-eco` chooses threshold swaps on the routed top's extracted parasitics, in rounds of one session each at the slow corner and a hold pass at the fast corner, and applies them without routing again (`TOP_ECO_ROUNDS`, 4, the last of which only measures and swaps slew drivers). `make top-eco-route` then repairs in rounds: it splits the loads of each slew and capacitance violator on the extraction, repairs setup and hold with buffers, larger cells and delay cells, drops the wires that the router's boxes would cut off from their pin's access points, and routes the touched nets again (`TOP_REPAIR_ROUNDS`, 2, ending early at a round with nothing to mend, and measured after the last). `make top-eco-fix` is the closing ECO on that route: it extracts it, runs flat timing on it with the slice's final netlist and parasitics, gives each driver still over its slew or capacitance limit a buffer for its farther loads and each top pin under 2 ps of flat hold slack a delay cell, routes the touched nets again and measures the result.
+`make slice` builds the slice from RTL through placement, clock tree, routing, the ECO stage, fill and GDS, and writes its views from the final database, one corner a session. `make top-place`, `top-clock`, `top-groute`, `top-route`, `top-eco`, `top-eco-route`, `top-eco-fix`, `top-final` and `top-gds` build the top from the slice's views, and `make scan-slice`, `scan-top`, `measure-slice`, `measure-top` and `flat-timing` run the project's own checks. Every stage saves a database under `build/` and reruns only when the content of its inputs changes. Each level runs on a pinned thread count (`SLICE_THREADS` 4, `TOP_THREADS` 10), and the slice's detailed route on one of its own (`SLICE_ROUTE_THREADS` 12). The slice's detailed route gave the same markers in every iteration and the same sign-off figures on 12 threads as on 4. `make top-eco` chooses threshold swaps on the routed top's extracted parasitics, in rounds of one session each at the slow corner and a hold pass at the fast corner, and applies them without routing again (`TOP_ECO_ROUNDS`, 4, the last of which only measures and swaps slew drivers). `make top-eco-route` then repairs in rounds: it splits the loads of each slew and capacitance violator on the extraction, repairs setup and hold with buffers, larger cells and delay cells, drops the wires that the router's boxes would cut off from their pin's access points, and routes the touched nets again (`TOP_REPAIR_ROUNDS`, 2, ending early at a round with nothing to mend, and measured after the last). `make top-eco-fix` is the closing ECO on that route: it extracts it, runs flat timing on it with the slice's final netlist and parasitics, gives each driver still over its slew or capacitance limit a buffer for its farther loads and each top pin under 2 ps of flat hold slack a delay cell, sizes the cells of the paths still under 5 ps of setup slack, choosing each size on the routed parasitics, routes the touched nets again and measures the result.
 
 ## Tests
 
