@@ -322,19 +322,170 @@ by ``flow/anser_top/image.tcl`` with the settings of ``make
 top-route-picture``), each from its final database; the release build's
 pictures keep their names.
 
+Top setup on this build
+-----------------------
+
+The top's sign-off of the closing ECO of 6e58396 (``make signoff``, resumed)
+passed every check but ``slack`` and ``record``:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/SS: -0.006097 ns (at least 0), l2b_valid to u_dispatcher.g_column[1].u_data_gate.u_icg/ENA; 2 of 25371 endpoints miss, by 0.007363 ns in all
+   FAIL  record       18 of 19 items passed
+           fail setup_slack_ns: -0.006097, recorded as 0.014584 (within 0.02)
+
+Every endpoint under 0 ps on the flow's own extraction of that route (slow
+corner, the slices' views) started at ``l2b_valid`` or ``md_req_ready``: the
+enable of the dispatcher's column 1 data gate (-27.6 ps), 37 of the column
+ingress registers (-19.0 ps down to 0 ps, all but one behind the column 0
+and 1 gates),
+the column 0 gate (-4.9 ps) and one metadata set gate (-2.5 ps). The input
+budgets count from the registers' mean clock arrival (416.8 ps), while the
+column 1 gate is clocked at 246.0 ps and its registers at 368.5 ps. The
+enable path is ``l2b_valid``, five gates of the select logic, a
+``BUFx6f`` with ten loads whose wire to the next buffer took 57.6 ps at a
+176.9 ps slew, a ``BUFx12f`` and an ``OR4x1``. Its cells were SLVT already.
+Sign-off read the same path 21.5 ps better than the flow's extraction, most
+of it on that wire and the buffer it feeds (90.8 ps against 100.6 ps).
+
+The repair rounds had judged their last moves on placement estimates of the
+nets they touched: round 2 reached +3.5 ps on its estimate and -27.6 ps once
+routed and extracted.
+
+Two fixes were tried on the routed database with its extraction loaded, in a
+scratch session (``ECO_FIX_STEP=plan`` on a copy):
+
+* Clocking the failing gates later by a ``BUFx12f`` ahead of each clock pin,
+  as the clock stage does on placement estimates. One buffer took hold at
+  the fast corner into the gated registers or the enable to -0.6 ps
+  (column 0), -4.9 ps (column 1) and -0.4 ps (metadata set 82), so each was
+  taken back. The gated registers' hold paths from the L2 ports leave no
+  room for later clocks.
+* Sizing the cells of the failing paths, each size chosen by timing the
+  design with the routed parasitics kept: a cell takes the master of the
+  same function, at any drive and in any allowed flavour, that gains 0.5 ps
+  of worst slack or 1 ps of total negative slack with the worst kept, and
+  that leaves fast-corner hold above 4 ps or no worse. The plan took the
+  flow's worst setup from -27.6 ps to -9.0 ps and its total from -255.9 ps
+  to -9.6 ps with 22 cells in two passes (``input9270`` and
+  ``place5480`` to ``BUFx12f``, ``_40949_`` to ``NAND2x2``, ``_40950_`` to
+  ``INVx5``, ``_57563_`` to ``AND3x2``, ``place5479`` to ``BUFx2`` LVT,
+  two ``BUFx6f`` to ``BUFx5``, and twelve ``AO222x2`` and one ``AO21x1`` from
+  RVT to LVT).
+
+The second went into the closing ECO (commit 32565ef): its plan step sizes
+last, after the splits and delay cells, since ``insert_buffer`` stops with
+EST-0104 once a cell's master has changed in the session. Buffer insertion
+is not yet possible at that point, so the step changes no topology.
+
+``make signoff`` then reran the closing ECO, final stage and GDS (the stage
+keys of every earlier stage held):
+
+.. code-block:: text
+
+   flat hold pins: 44
+   22 cells sized, 56 cells added or changed
+   eco_route round fix took 1877 s in try 1
+   eco_route_fix: setup -1.4686696303556346e-11, hold 3.912398183203436e-12, slew or capacitance violators 0
+   eco_fix took 3353 s
+
+The routed result read 5.7 ps worse than the plan on the flow's extraction
+(-14.7 ps against -9.0 ps); the final stage's own estimate read -36.7 ps. The
+top's sign-off passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 283 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=8842.1 wire_length_um=6.4161e+05 power_mw=305.62 period_ns=1 setup_slack_ns=0.008997 hold_slack_ns=0.004618 ...
+   SIGNOFF PASS anser_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The whole of ``make signoff`` passed (``build/signoff/summary.txt``):
+
+.. code-block:: text
+
+   anser_slice: SIGNOFF PASS, 28 checks passed
+     setup_slack_ns=0.008759 hold_slack_ns=0.002891 power_mw=65.3312 die_area_um2=9951.26 cell_area_um2=3775.88 utilisation_pct=59.3157 placed_cells=27661 wire_length_um=247450 ir_drop_pct=0.884857
+   anser_top: SIGNOFF PASS, 29 checks passed
+     setup_slack_ns=0.008997 hold_slack_ns=0.004618 power_mw=305.619 die_area_um2=69788.6 cell_area_um2=8842.1 utilisation_pct=76.5833 placed_cells=52233 wire_length_um=641611 ir_drop_pct=1.39286
+   slice          PASS  1 s
+   signoff-slice  PASS  2 s
+   scan-slice     PASS  4 s
+   measure-slice  PASS  70 s
+   top            PASS  3477 s
+   signoff-top    PASS  1342 s
+   bus-plan       PASS  9 s
+   measure-top    PASS  188 s
+   scan-top       PASS  304 s
+   flat-timing    PASS  486 s
+   make signoff: PASS
+
+The slice's step times are those of the resumed run; its stages had been
+built earlier in the same folder (route 1,327 s, groute 338 s, the rest
+under 90 s each). The top's stages, from their time files: synthesis 78 s,
+floorplan 14 s, global placement 289 s, placement 96 s, clock 479 s, global
+route 962 s, detailed route 3,256 s, threshold swaps 72 s, repair rounds
+4,574 s, closing ECO 3,353 s, final 108 s, GDS 15 s.
+
+Flat timing (``make flat-timing`` on the netlists and parasitics of the
+top's sign-off run), worst slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +8.8 ps (inside ``u_slice1``, packer to compressed buffer)
+     - +10.2 ps
+   * - func, FF
+     - not timed
+     - +3.2 ps (``fab_ready`` into ``fab_valid``)
+   * - shift, SS
+     - +968.6 ps
+     - +5.0 ps
+   * - shift, FF
+     - not timed
+     - +4.6 ps
+
+The core reset's release reaches the slices' registers with 76.9 to 94.0 ps
+to spare. The slice port budgets rebuilt from flat timing cover the earlier
+overuse (``ftc_ing`` 399 ps of 440, scan inputs 703 ps of 720 in func and
+4,196 ps of 4,220 in shift), and every joined bus leaves room for both
+slices. Two budgets are used beyond their figure while flat timing meets:
+``cfg`` inputs 521 ps against 500 ps at ``u_slice0`` in both modes, and
+``ftc_ing_credit`` outputs 152 ps against 140 ps in shift (115 ps in func).
+Both stand in signoff/pending.
+
+The own measures: top channels 5.016 um between slices, SLVT 1,355 of 52,233
+cells (2.59%), static drop 1.135% VDD and 1.394% VSS; slice SLVT 0 of 27,661,
+drop 0.885% VDD and 0.882% VSS. Scan shift passed at both levels (slice 10
+chains of 402; top 72 chains of 57 to 402, 27,848 scan flops). The bus plan
+check passed all 132 checks on the final databases, and its self-test
+missed 0 of 34 expectations on them.
+
+On this build the global route's estimate of the worst path (-148.8 ps after
+the full reroute) lies 11.0 ps from the detailed route's extraction
+(-159.8 ps), inside the goal of about 20 ps; on the build of a5cf432 it was
+33.3 ps. The repair rounds' estimate of the nets that they touch remains
+about 31 ps optimistic (round 2 above), which the closing ECO's sizing on
+the extraction now takes up.
+
 What was run and what was not
 -----------------------------
 
-Run on this build: the slice to GDS and its full sign-off (PASS, then PASS
-with ``--record``), the slice's scan and measure steps inside ``make
-signoff``, the bus plan check and its self-test on the final slice with the
-top of a5cf432, and the top through its repair rounds into the closing ECO.
-Not run when this record was written: the top's sign-off, flat timing, and
-the top's scan and measure steps. The stage keys hold, so ``make signoff``
-in the same folder resumes at the top's sign-off. ``make ci`` passed (exit status 0) in a clean clone of commit 73da26a
-with an empty HOME, after the floorplan check was changed to count the
-repeater strips on the floorplan database: on commit 926e136 it had failed
-with 0 of 4 strips on the placed slice, which no longer holds them.
-Setup is short on the top: the rounds' measure read -27.6 ps and flat
-timing -5.3 ps, so the top's sign-off is expected to need a further setup
-repair on this build.
+Run on this build: the whole of ``make signoff`` in a fresh clone whose
+``build/`` began empty, resumed at later commits with every stage kept only
+while its inputs' content was unchanged, so its databases are those of
+commit 32565ef: both levels to GDS, full sign-off of each (PASS), flat
+timing, scan shift at both levels, the own measures and the bus plan check
+(all PASS); the bus plan self-test on the final databases; the top's
+sign-off with ``--record`` from a checkout beside the clone, sharing its
+build folder. Before that, the top's sign-off of 6e58396 (FAIL: slack and
+record, above). ``make ci`` passed (exit status 0) in a clean clone of
+commit 73da26a with an empty HOME, after the floorplan check was changed to
+count the repeater strips on the floorplan database: on commit 926e136 it
+had failed with 0 of 4 strips on the placed slice, which no longer holds
+them.

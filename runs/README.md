@@ -40,4 +40,5 @@ Each row is a run that decided something; its record is the .rst file named in t
 | clean top, fitted estimate, balanced gated branches | 3754811, resumed at e058d0c | detailed route (0 markers), threshold swaps; first repair round routing | -0.0744 at global route, -0.1077 extracted, -0.0037 after swaps | -1.891 at global route | +0.0010 at global route | 0 (global) | 0 after the route | not read | anser_closure.rst |
 | clean build by make signoff, both levels | a5cf432 | final, GDS, full sign-off at both levels (PASS); flat timing met; bus plan check 11 of 128 failed | +0.0146 (sign-off) | 0 | +0.0047 (sign-off) | 0 (global) | 0 | 8,909 (sign-off) | anser_closure.rst |
 | slice with feedthrough end buffers fixed beside their pins, strips released, hold mended at global route | a658bad | final, GDS, full sign-off (PASS with --record) | +0.0088 (sign-off) | 0 | +0.0029 (sign-off) | 0 (global) | 0 | 3,776 (sign-off) | anser_bus_plan.rst |
-| top on the slice of a658bad, M7 blocked over the slices, rounds resuming by round | f658f7c, rounds and closing ECO at 6e58396 | final, GDS; bus plan check 132 of 132; top sign-off stopped before it ended | -0.0276 (rounds' measure, extracted), -0.0496 (final estimate) | not read | +0.0040 (rounds' measure) | 0 (global) | 0 after each route | not read | anser_bus_plan.rst |
+| top on the slice of a658bad, M7 blocked over the slices, rounds resuming by round | f658f7c, rounds and closing ECO at 6e58396 | final, GDS; bus plan check 132 of 132; top sign-off FAIL: slack (-6.1 ps at one clock gate's enable, 2 endpoints) and record | -0.0276 (rounds' measure, extracted), -0.0496 (final estimate) | not read | +0.0040 (rounds' measure) | 0 (global) | 0 after each route | not read | anser_bus_plan.rst |
+| top, closing ECO sizing the cells of setup paths on the extraction | 32565ef | final, GDS, full sign-off at both levels (PASS); make signoff PASS; flat timing met; bus plan check 132 of 132 | +0.0090 (sign-off) | 0 | +0.0046 (sign-off) | 0 (global) | 0 | 8,842 (sign-off) | anser_bus_plan.rst |
