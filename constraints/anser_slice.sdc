@@ -70,7 +70,7 @@ set_output_delay {*}$outside -max 310 [get_ports fto_egr_credit]
 
 # control from the center column, over the south strip
 set_input_delay {*}$outside -max 410 [get_ports core_rst_n]
-set_input_delay {*}$outside -max 500 [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 540 [get_ports {cfg_*}]
 set_input_delay {*}$outside -max 500 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 720 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]

@@ -65,7 +65,7 @@ set_input_delay {*}$outside -max 360 [get_ports {fto_egr_valid fto_egr_last fto_
 set_input_delay {*}$outside -min 30 [get_ports {fto_egr_valid fto_egr_last fto_egr_raw fto_egr_bytes[*] fto_egr_data[*]}]
 set_input_delay {*}$outside -max 260 [get_ports ftc_egr_credit]
 set_output_delay {*}$outside -max 305 [get_ports {fto_ing_valid fto_ing_data[*]}]
-set_output_delay {*}$outside -max 140 [get_ports ftc_ing_credit]
+set_output_delay {*}$outside -max 170 [get_ports ftc_ing_credit]
 set_output_delay {*}$outside -min -20 [get_ports ftc_ing_credit]
 set_output_delay {*}$outside -max 380 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*]}]
 set_output_delay {*}$outside -min -50 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*]}]
@@ -73,5 +73,5 @@ set_output_delay {*}$outside -max 310 [get_ports fto_egr_credit]
 
 # control from the center column, over the south strip
 set_input_delay {*}$outside -max 410 [get_ports core_rst_n]
-set_input_delay {*}$outside -max 500 [get_ports {cfg_*}]
+set_input_delay {*}$outside -max 540 [get_ports {cfg_*}]
 set_input_delay {*}$outside -max 500 [get_ports {scan_en test_mode}]

@@ -996,7 +996,7 @@ before an input and after an output, in ``func`` unless marked.
    * - ``cfg_*``
      - 473
      - 52
-     - input delay 500
+     - input delay 540
      - 0
    * - ``scan_en``, ``test_mode``
      - constant
@@ -1026,7 +1026,7 @@ before an input and after an output, in ``func`` unless marked.
    * - ``ftc_ing_credit``
      - 82 (120 in ``shift``)
      - 5
-     - output delay 140
+     - output delay 140 (170 in ``shift``)
      - -20
    * - ``ftc_egr_*`` outputs
      - 355
@@ -1119,6 +1119,19 @@ inputs take 672 ps, which leaves that slice 298 ps inside and the joined
 keeps at least its flat figure; the slice's own figures against these
 budgets come from its sign-off run on the build that uses them. The table's
 flat columns keep the first full pass's figures.
+
+Flat timing of the clean build of commit 32565ef, which uses those budgets,
+covered them all but two while meeting timing: the ``cfg_*`` inputs arrived
+521 ps after the mean clock against 500 ps at ``u_slice0`` in both modes, and
+the ``ftc_ing_credit`` output's outside path took 152 ps against 140 ps in
+``shift`` (115 ps in ``func``). ``cfg_*`` comes from the register block in
+the column's middle over the south strip, and ``u_slice0`` is the farthest
+slice. The ``cfg_*`` inputs now take 540 ps, the flat figure and about
+20 ps, which the slice's configuration paths have room for: their worst path
+inside the slice of that build kept 234.6 ps at the slow corner against
+500 ps. The ``ftc_ing_credit`` output takes 170 ps in ``shift`` only, at its
+10 ns period; in ``func`` its 140 ps keeps 25 ps over the flat figure. No
+budget is lowered, so no slice constraint becomes easier.
 
 Latency budget
 --------------

@@ -26,7 +26,7 @@ input_ns = [0.0, 0.41]
 [[timing.port]]
 name = "cfg_*"
 driver = "HB1xp67_ASAP7_75t_R"
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = "scan_en"
@@ -96,7 +96,13 @@ output_ns = [0.0, 0.305]
 
 [[timing.port]]
 name = "ftc_ing_credit"
+modes = ["func"]
 output_ns = [-0.02, 0.14]
+
+[[timing.port]]
+name = "ftc_ing_credit"
+modes = ["shift"]
+output_ns = [-0.02, 0.17]
 
 [[timing.port]]
 name = "ftc_egr_*"

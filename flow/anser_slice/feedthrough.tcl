@@ -1,14 +1,4 @@
 # Feedthrough repeaters of the slice
-#
-# The bus plan puts a buffer at the first cell site from each feedthrough pin
-# and keeps every feedthrough cell in its corridor band. The placer does
-# neither: a wire's two buffers have equal wire length anywhere along the
-# straight line between its pins, and it left the input buffers of the
-# outer-edge pins up to 66 um from them, while legalisation put 17 buffers of
-# the east edge's crowded band rows one or two rows outside the band.
-# place_feedthrough_repeaters sets each wire's first and last cell on the
-# free site of its band nearest to its pin, fixed there for every later
-# legalisation, and keeps the repair steps off the wire.
 
 # The cells of a feedthrough wire from its input pin, and the output pin
 # that ends it ("" where the wire ends elsewhere)
@@ -81,8 +71,10 @@ proc row_start_past_raw_column {} {
 
 # Place each wire's first cell nearest its input pin and its last cell
 # nearest its output pin, on free sites of rows that lie inside the wire's
-# band by margin microns, and fix them there. bands maps ing and egr to the
-# band's {low high} in microns.
+# band by margin microns, and fix them there. The placer sees equal wire
+# length anywhere between the pins and left end buffers up to 66 um in, and
+# legalisation pushed crowded band rows' buffers out of the band. bands maps
+# ing and egr to the band's {low high} in microns.
 proc place_feedthrough_repeaters {bands margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

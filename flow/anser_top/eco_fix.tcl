@@ -1,21 +1,4 @@
 # Top closing ECO on the repaired route
-#
-# The stage splits the loads of each driver that the repaired route's
-# extraction still shows over its slew or capacitance limit, as the repair
-# rounds do, and puts a delay cell ahead of each top pin that flat timing of
-# the repaired route, with the slices' own netlist and parasitics, reads
-# short on hold. The top's scan inputs need these: their input delay counts
-# from a register inside a slice, which the top's own timing does not see,
-# so its hold repair can leave them short. The cells of the paths that
-# still miss setup are sized too, judged on the routed parasitics rather
-# than on the placement estimates of the repair rounds. The stage runs in
-# steps of one session each:
-#   extract  the repaired route's parasitics and netlist
-#   plan     the splits, delay cells and sized cells, placed among the
-#            locked cells, and the global route of the touched nets, saved
-#            as the round "fix" that flow/anser_top/eco_route.tcl routes in
-#            detail
-#   measure  the timing, slew and capacitance of the result
 
 source flow/anser_top/setup.tcl
 source flow/lib/kit.tcl

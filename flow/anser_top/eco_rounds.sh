@@ -10,14 +10,19 @@ rm -f "$BUILD_DIR"/eco_repair_*.clean "$BUILD_DIR"/eco_repair_*.misses "$BUILD_D
   "$BUILD_DIR/eco_route.odb" "$BUILD_DIR/eco_route.measure"
 
 # Each finished round leaves a note with the stage key's hash and the round
-# it started from, so that a stopped run resumes after the last round done
+# it started from, so that a stopped run resumes after the last round done.
+# A routed round is kept only while its database and parasitics remain.
 stamp=$(sha256sum "$BUILD_DIR/eco_route.key" | cut -d' ' -f1)
 last=eco
 clean=no
 for round in $(seq 1 "$ROUNDS"); do
   note=$BUILD_DIR/eco_round_$round.done
-  if [ -f "$note" ] && [ "$(sed -n 1p "$note")" = "$stamp $last" ]; then
-    result=$(sed -n 2p "$note")
+  result=$(sed -n 2p "$note" 2>/dev/null || true)
+  if [ "$result" = routed ] && [ ! -f "$BUILD_DIR/eco_route_$round.odb" -o ! -f "$BUILD_DIR/eco_route_$round.spef" ]; then
+    echo "round $round: its note stands but eco_route_$round.odb or its parasitics are gone, so it runs again"
+    result=""
+  fi
+  if [ -n "$result" ] && [ "$(sed -n 1p "$note")" = "$stamp $last" ]; then
     echo "round $round: kept from an earlier run ($result)"
     if [ "$result" = clean ]; then
       sed -n 3p "$note" > "$BUILD_DIR/eco_repair_$round.clean"
