@@ -19,16 +19,16 @@ anser_top,bench_latency_cycles,16
 anser_top,bench_lines_per_kcycle,969
 anser_top,bench_one_bank_lines_per_kcycle,503
 anser_top,bench_strided_lines_per_kcycle,996
-anser_top,cell_area_um2,8909.04
+anser_top,cell_area_um2,8842.1
 anser_top,core_area_um2,69359.2
 anser_top,die_area_um2,69788.6
 anser_top,excepted_endpoints,394
 anser_top,exceptions,20
-anser_top,hold_slack_ns,0.004678
+anser_top,hold_slack_ns,0.004618
 anser_top,max_delays_ns,13
 anser_top,period_ns,1
-anser_top,power_mw,305.911
-anser_top,setup_slack_ns,0.014584
+anser_top,power_mw,305.619
+anser_top,setup_slack_ns,0.008997
 anser_top,synth_cells,37168
 anser_top,timed_endpoints,52297
-anser_top,wire_length_um,642183
+anser_top,wire_length_um,641611

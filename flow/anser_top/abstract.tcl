@@ -114,7 +114,7 @@ close $lef
 
 # Budget of each port group, in ps: setup before the clock for inputs into a
 # register, clock to output for registered outputs, and the feedthrough delay
-set setup_ps {ing 300 egr_credit 300 core_rst_n 560 cfg_compress_en 470 scan 310 test_mode 470}
+set setup_ps {ing 298 egr_credit 300 core_rst_n 560 cfg_compress_en 430 scan 250 test_mode 470}
 set clock_to_output_ps 330
 set feedthrough_ps 230
 
