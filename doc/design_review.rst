@@ -21,7 +21,9 @@ databases of both levels. Rows C1 to C6 come from an independent review of
 the feedthrough end-buffer placement, its check, the top's M7 blockage over
 the slices and the budget split that covers the clean build's flat timing,
 worked on the slice of commit a7ed71c and the flat timing of the clean build
-of commit a5cf432.
+of commit a5cf432. Rows D1 to D7 come from an independent review of the
+``cfg_*`` and shift ``ftc_ing_credit`` budget moves, worked on the flat
+timing of the clean build of commit 32565ef.
 
 Severity is high where data, order or configuration can be wrong, medium where
 a limit or a rate is missed, and low where the plan was inaccurate but the
@@ -827,6 +829,58 @@ follows the scale given above.
      - The variable is gone. The strips stay, since they only lower the
        placement density at the logic edge during global placement.
      - none
+   * - D1
+     - The plan's reason for the moves said only that no slice constraint
+       becomes easier. The top gains 40 ps for ``cfg_*`` and 30 ps for
+       ``ftc_ing_credit`` in shift. At ``u_slice0`` flat timing reads
+       521.1 ps outside and 211.7 ps inside for ``cfg_*``, 732.8 of 970 ps.
+     - low
+     - The plan states both directions and the flat figures.
+     - document build
+   * - D2
+     - The top's stand-in slice abstract, which CI places the top with,
+       still set ``cfg_compress_en`` 470 ps inside (from the 500 ps budget),
+       ``ing`` 300 ps and ``scan`` 310 ps, against 430, 298 and 250 ps from
+       the current budgets.
+     - low
+     - The stand-in takes 430, 298 and 250 ps.
+     - top placement in CI
+   * - D3
+     - In the shift constraints the comment for the ports at their
+       functional budgets headed the 170 ps ``ftc_ing_credit`` line.
+     - low
+     - The line stands under a comment of its own.
+     - none
+   * - D4
+     - Row B2 says that the split budgets of 650 and 140 ps cover both
+       modes. Flat timing of the build of 32565ef used 151.7 ps outside
+       ``ftc_ing_credit`` in shift.
+     - low
+     - The shift budget is 170 ps, 18.3 ps over the flat figure. In func
+       140 ps keeps 24.5 ps over 115.5 ps.
+     - flat timing in shift mode
+   * - D5
+     - The project's pending row for the port budgets still described the
+       overruns of the build of a5cf432.
+     - low
+     - The row gives the figures of the build of 32565ef and the moves.
+     - ``signoff run --only lock,design``
+   * - D6
+     - The outside path of ``ftc_ing_credit`` reads 36 ps longer in shift
+       than in func, and ``ing_credit`` shows the same gap. The 10 ns shift
+       period does not explain it.
+     - low
+     - None yet. The cause was not traced, and the shift budgets cover both
+       figures.
+     - flat timing in shift mode
+   * - D7
+     - The plan and the integration notes said that the slice is timed with
+       a ``BUFx4_ASAP7_75t_R`` on every input, while its constraints drive
+       the reset, configuration and scan inputs from an
+       ``HB1xp67_ASAP7_75t_R`` for setup.
+     - low
+     - Both documents name the two drivers.
+     - document build
 
 The other changes held in the cases that were worked. An idle line takes at
 most 16 cycles at every slice position, against 19. At SLICE_WORDS = 4 the

@@ -492,8 +492,10 @@ your loads larger, time the difference in your flat timing. The inputs
 no writable register bit lies there.
 
 The slice's ports are internal to the top. Their budgets, derived from flat
-timing and split per bus, are given in the plan (*Rebuilt budgets*), and
-they too assume a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+timing and split per bus, are given in the plan (*Rebuilt budgets*), with a
+10 fF load on every output. The slice's bus inputs assume a
+``BUFx4_ASAP7_75t_R`` driver, and its reset, configuration and scan inputs
+an ``HB1xp67_ASAP7_75t_R`` for setup.
 
 Scan
 ----

@@ -1088,9 +1088,10 @@ against 138 ps for egress over the same width, so that bus has only 39 ps of
 room in flat timing and its slice pieces keep 7 to 8 ps. The core reset
 keeps 17 ps inside (560 ps against 542.7 ps, read at the strip's slew) and
 8 ps at the top. Functional ``scan_out`` has 5 ps of room in all and keeps
-about 4 ps at each level. The slice is timed with a ``BUFx4_ASAP7_75t_R``
-drive on every input, not the strip's slew, so its own figures for these
-three are optimistic. The slice of the first full pass met these budgets,
+about 4 ps at each level. The slice's bus inputs are timed with a
+``BUFx4_ASAP7_75t_R`` drive and its reset, configuration and scan inputs
+with an ``HB1xp67_ASAP7_75t_R`` for setup, not at the slew of the top's
+wires, so its own figures for these three are optimistic. The slice of the first full pass met these budgets,
 with +9.95 ps setup at the slow corner and +3.9 ps hold at the fast corner,
 and the slice rebuilt on them passes its sign-off with +8.4 ps setup and
 +4.5 ps hold (*Slice port budgets rebuilt*, section *Slice on the split
@@ -1131,7 +1132,10 @@ slice. The ``cfg_*`` inputs now take 540 ps, the flat figure and about
 inside the slice of that build kept 234.6 ps at the slow corner against
 500 ps. The ``ftc_ing_credit`` output takes 170 ps in ``shift`` only, at its
 10 ns period; in ``func`` its 140 ps keeps 25 ps over the flat figure. No
-budget is lowered, so no slice constraint becomes easier.
+budget is lowered, so no slice constraint becomes easier. The top gains
+40 ps for ``cfg_*`` and 30 ps for ``ftc_ing_credit`` in ``shift``, which it
+already took. At ``u_slice0`` flat timing reads 521.1 ps outside and
+211.7 ps inside for ``cfg_*``, 732.8 ps of the 970 ps.
 
 Latency budget
 --------------

@@ -473,18 +473,37 @@ the full reroute) lies 11.0 ps from the detailed route's extraction
 about 31 ps optimistic (round 2 above), which the closing ECO's sizing on
 the extraction now takes up.
 
+Hand-off views
+--------------
+
+``make handoff`` ran on this build's databases in the clone (commit c2887bb,
+whose flow files equal 32565ef's), one corner a session for each timing
+view, and ended with exit status 0:
+
+.. code-block:: text
+
+   build/anser_slice/handoff: anser_slice.gds 46,570,748 B, anser_slice.lef, anser_slice.v,
+     anser_slice.spef, anser_slice.sdc, anser_slice_shift.sdc,
+     anser_slice_slow.lib, anser_slice_typical.lib, anser_slice_fast.lib
+   build/anser_top/handoff: anser_top.gds 180,861,878 B (slices merged), anser_top.lef, anser_top.v,
+     anser_top.spef, anser_top.sdc, anser_top_shift.sdc,
+     anser_top_slow.lib, anser_top_typical.lib, anser_top_fast.lib
+   views_slow 72 s, views_typical 86 s, views_fast 85 s at the top
+
 What was run and what was not
 -----------------------------
 
 Run on this build: the whole of ``make signoff`` in a fresh clone whose
-``build/`` began empty, resumed at later commits with every stage kept only
+``build/`` began empty at commit 6fc4eed, resumed at later commits with every stage kept only
 while its inputs' content was unchanged, so its databases are those of
 commit 32565ef: both levels to GDS, full sign-off of each (PASS), flat
 timing, scan shift at both levels, the own measures and the bus plan check
 (all PASS); the bus plan self-test on the final databases; the top's
 sign-off with ``--record`` from a checkout beside the clone, sharing its
-build folder. Before that, the top's sign-off of 6e58396 (FAIL: slack and
-record, above). ``make ci`` passed (exit status 0) in a clean clone of
+build folder, which wrote the top's rows of runs/signoff.csv (SIGNOFF PASS,
+29 checks); ``make handoff``. Before that, the top's sign-off of 6e58396
+(FAIL: slack and record, above). No ``--release`` run was made on this
+build, because the port budget row stays open. ``make ci`` passed (exit status 0) in a clean clone of
 commit 73da26a with an empty HOME, after the floorplan check was changed to
 count the repeater strips on the floorplan database: on commit 926e136 it
 had failed with 0 of 4 strips on the placed slice, which no longer holds

@@ -4,11 +4,11 @@ Anser-CMP is a four-slice FP32 line compressor for a GPU's L2 write-back path, b
 
 ![Routed top: M4 to M7 wires over the four slices and the column](runs/anser_top_route.png)
 
-The picture is the final top of the clean build of commit a5cf432 (`make top-route-picture`), north up, with its M4 to M7 wires: the four slices, the column between them with the metadata memories in its middle band, and the ports on the north and south edges. The routed slice of the same build is drawn in runs/anser_slice_route.png: its cells, its M2 and M3 wires, and its M4 to M6 wires, side by side.
+The picture is the final top of the clean build of commit 32565ef (`make top-route-picture`), north up, with its M4 to M7 wires: the four slices, the column between them with the metadata memories in its middle band, and the ports on the north and south edges. The routed slice of the same build is drawn in runs/anser_slice_route.png: its cells, its M2 and M3 wires, and its M4 to M6 wires, side by side.
 
 ## Status
 
-Both levels are signed off on one clean build by `make signoff`, run in a fresh clone whose `build/` began empty: SIGNOFF PASS at the slice (28 checks) and at the top (29 checks), with `lock` compared against the locked limits. The build started at commit 3754811 and was resumed at each later commit, every stage kept only while its inputs' content was unchanged, so its databases are those of commit a5cf432 (runs/anser_closure.rst). Flat timing across the hierarchy meets setup and hold in both modes at both corners, the scan chains shift at both levels, and the own measures pass. The bus plan check fails 11 of its 128 checks (below, and in signoff/pending with the project's other misses under the key `anser-cmp`), so `make signoff` ends in FAIL on that step alone; every other step of its summary passes. `signoff run --release` passes at both levels on this build (slice 29 checks, top 30, `lock` and `record` included), so this is release 1.0: the databases of commit a5cf432, with the records and this README of the commit that follows it. The commits from a5cf432 to 6716362 change only the README, runs/, doc/design_review.rst, signoff/pending and the Makefile's key helper. The release runs were made while signoff/pending was empty; the project's own misses were put there afterwards under the key `anser-cmp`, and no release run has been made with them listed. From commit a7ed71c on, the flow fixes the bus plan misses at their causes, moves four slice port budgets to cover the release build's flat timing, and mends the slice's hold endpoints that repair leaves (runs/anser_bus_plan.rst). A `make signoff` of these changes runs in a fresh clone (runs/anser_bus_plan.rst): its slice passed sign-off and every slice line of the bus plan check, and its top reached its final database and GDS, on which the bus plan check passes all 132 checks; the top's repair rounds ended with setup 27.6 ps short on their own measure (flat timing -5.3 ps), and the top's sign-off and flat timing had not run when this README was written. Until that build ends, every figure below is the release build's, and the release's databases do not contain these changes. That build's layouts are in runs/anser_slice_route_a658bad.png and runs/anser_top_route_6e58396.png, and its top's setup miss stands in signoff/pending (`anser-cmp:top-setup`).
+Both levels are signed off on one clean build by `make signoff`, run in a fresh clone whose `build/` began empty at commit 6fc4eed and was resumed at later commits, every stage kept only while its inputs' content was unchanged, so its databases are those of commit 32565ef (runs/anser_bus_plan.rst). `make signoff` ended in PASS: SIGNOFF PASS at the slice (28 checks) and at the top (29 checks), with `lock` compared against the locked limits; flat timing across the hierarchy meets setup and hold in both modes at both corners; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. Two slice port budgets are used beyond their figures in that flat timing while it meets: the `cfg` inputs 521 ps against 500 ps, and the `ftc_ing_credit` outputs 152 ps against 140 ps in shift. They stand in signoff/pending under the key `anser-cmp`, so no `signoff run --release` has been made on this build. Release 1.0 remains the databases of the earlier clean build of commit a5cf432 (runs/anser_closure.rst), on which `signoff run --release` passed at both levels while signoff/pending was empty, and whose bus plan check failed 11 of 128 checks; the build of 32565ef fixes those misses at their causes, and every figure below is its own.
 
 The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), and the top 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
 
@@ -16,43 +16,41 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 |---|---|---|---|
 | line rate, lines of 64 bytes or less | at least 950 lines per 1,000 cycles | 969 | testbench `workload` (`signoff run --only bench`) |
 | line latency, worst slice position | at most 19 cycles | 16 | testbench `latency` |
-| slice timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +10.0 ps, hold +4.3 ps | slice sign-off |
-| top timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +14.6 ps, hold +4.7 ps | top sign-off |
-| flat timing, top with four slices, extracted | setup and hold met | func setup +10.0 ps, hold +5.3 ps at SS and +2.8 ps at FF; shift hold +3.5 ps and +2.8 ps; the core reset's release into the slices 21 ps inside its 410 ps budget | `make flat-timing` |
-| power at sign-off | none given | slice 65.34 mW, top 305.91 mW with its four slices | slice and top sign-off, `power` |
+| slice timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +8.8 ps, hold +2.9 ps | slice sign-off |
+| top timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +9.0 ps, hold +4.6 ps | top sign-off |
+| flat timing, top with four slices, extracted | setup and hold met | func setup +8.8 ps, hold +10.2 ps at SS and +3.2 ps at FF; shift hold +5.0 ps and +4.6 ps; the core reset's release into the slices 20 ps inside its 410 ps budget | `make flat-timing` |
+| power at sign-off | none given | slice 65.33 mW, top 305.62 mW with its four slices | slice and top sign-off, `power` |
 | slice cells | about 25,000 | 22,252 at synthesis | slice sign-off, `size` |
 | top own cells | 32,000 planned, 48,000 in the synthesized netlist | 37,168 at synthesis | top sign-off, `size` |
-| slice utilization, placed cells and macros | 56% | 56.18% | `make measure-slice` |
+| slice utilization, placed cells and macros | 56% | 56.14% | `make measure-slice` |
 | plain channels between partitions | at most 10 um | 5.016 um between slices, 1.194 um from the inner slices to the metadata block | `make measure-top` |
-| SLVT share | at most 35% per level | slice 0 cells, top 2.46% (1,302 of 52,836 cells) | `make measure-slice`, `make measure-top` |
-| static IR drop | 1% slice, 2% top | slice 0.885% VDD and 0.881% VSS in sign-off (0.886% and 0.882% by the own measure); top 1.140% VDD and 1.393% VSS in sign-off (1.135% and 1.395% by the own measure) | `ir`, `make measure-slice`, `make measure-top` |
+| SLVT share | at most 35% per level | slice 0 cells, top 2.59% (1,355 of 52,233 cells) | `make measure-slice`, `make measure-top` |
+| static IR drop | 1% slice, 2% top | slice 0.885% VDD and 0.881% VSS in sign-off (0.885% and 0.882% by the own measure); top 1.140% VDD and 1.393% VSS in sign-off (1.135% and 1.394% by the own measure) | `ir`, `make measure-slice`, `make measure-top` |
 | line coverage, branch coverage | 90% each | 100%, 99.75% | `signoff run --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 (commit a0ce939) | `signoff run --only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (27,848 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-All figures come from the clean build of commit a5cf432: the sign-off runs recorded in runs/signoff.csv (`signoff run ... --record`), `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks of `make signoff`. `make ci` passed (exit status 0) on commits 8632c76, 81d4fe2, 3c5ae22 and 73da26a in clean clones with an empty HOME. `make handoff` built every view of both levels from the clean build's databases (runs/anser_closure.rst, section *Hand-off views*).
+All figures come from the clean build of commit 32565ef: the sign-off runs of its `make signoff`, the top's recorded in runs/signoff.csv by a second run with `--record` on the same databases (the slice's rows come from its `--record` run on the same slice databases), `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks of `make signoff`. `make ci` passed (exit status 0) on commits 8632c76, 81d4fe2, 3c5ae22 and 73da26a in clean clones with an empty HOME. `make handoff` built every view of both levels from the databases of 32565ef, as it had from the release build's (runs/anser_bus_plan.rst and runs/anser_closure.rst, sections *Hand-off views*).
 
 Closed:
-- One `make signoff` rebuilds both levels from the committed files, ECOs included, and signs each off in full. No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (six pins on this build, each given an HB1xp67).
+- One `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check; on the build of 32565ef it ended in PASS. No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (44 pins on this build, 34 of them given an HB1xp67, the rest having one).
+- The bus plan check (`make bus-plan`) holds the routed top and the final slice to the plan's table bus by bus: stations, feedthroughs per instance, layers and pins, repeater count, spacing and end cells. It passes all 132 checks on the build of 32565ef. The causes of the release build's 11 misses are fixed in the flow: the slice's repeater strips are released after global placement, each feedthrough wire's end cells are fixed on the band site nearest their pin, and the top blocks M7 over the slices (runs/anser_bus_plan.rst). Its self-test edits the databases in 34 ways and misses none.
 - The testbench passes at both levels, with coverage and mutant bars met. It checks the exact edge at which the L2 ports open after a core reset, and the four-state run drives every input X wherever the specification says it is not sampled, on the RTL and on the top's logic mapped to gates (doc/testplan.rst).
 - The slice passes sign-off: routing, DRC, LVS, electrical, timing in both modes at the slow and fast corners, equivalence, gate-level simulation, crossings, power, IR drop and placement. Its corridor bands are fed by M6 pairs, and a third M5 pair crosses each compressed register file.
-- The top passes the same checks with the slices' views and layouts, at setup +14.6 ps and hold +4.7 ps, with no slew or capacitance violator.
-- Every ECO route ends in its first try with no markers. The pin-access stops (DRT-1231) came from the incremental router's box edges cutting a wire's end off from its pin's access points; the flow now drops such wires before each ECO route (two nets in round 1, one in each later route).
+- The top passes the same checks with the slices' views and layouts, at setup +9.0 ps and hold +4.6 ps, with no slew or capacitance violator. Its setup miss after the repair rounds (-6.1 ps at sign-off, at a column clock gate's enable from `l2b_valid`) is closed by the closing ECO, which sizes the cells of the failing paths on the routed parasitics; clocking the gates later was tried and given up, since one buffer took hold into their registers below zero.
+- Every ECO route ends in its first try with no markers. The pin-access stops (DRT-1231) came from the incremental router's box edges cutting a wire's end off from its pin's access points; the flow drops such wires before each ECO route.
 - The repair rounds list violators with the worst-pins form and split slew and capacitance violators' loads on the extraction. Their incremental global route may pass a congested north band, which had stopped round 2.
-- Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included, and the four joined buses hold on it.
+- Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included, and the four joined buses hold on it. The slice port budgets moved from commit a7ed71c (`ftc_ing` 440 ps, scan inputs 720 ps and 4,220 ps) cover flat timing of the build of 32565ef (399 ps, 703 ps and 4,196 ps).
+- The global route's estimate of the worst path lies 11.0 ps from the extraction of the detailed route on the build of 32565ef (-148.8 ps against -159.8 ps), inside the goal of about 20 ps (33.3 ps on the release build).
 - The own IR measure counts power as sign-off does and reads sign-off's drop to within 0.005 points at both levels. The metadata controller's look-ahead set read is checked by an assertion over the ten bench runs (`make lookahead`).
 
 Open:
-- The bus plan check (`make bus-plan`) fails 11 of its 128 checks on the release build (14 of 132 with the end-buffer rule added since). 17 feedthrough cells stand outside their corridor bands, up to 2.7 um out, because the legaliser took the repeater strips' partial blockages as hard ones; corridor wire passes its band by more than the 1 um of pin access on 29 nets (up to 4.9 um), 17 um of feedthrough wire runs on the M6 tracks over the compressed column, an M7 jog of `col_ing_data[267]` runs 1.7 um over `u_slice1`, and the outer feedthrough pins' first buffer stands 34 to 66 um in. The flow from commit a7ed71c fixes each cause (runs/anser_bus_plan.rst): on the slice of a7ed71c every band and corridor line passed, and the end-buffer placement was then corrected after an independent review (doc/design_review.rst, rows C1 to C6). No full build of these changes has ended yet, so the top's lines and the final slice are not confirmed.
-- On the release build the top uses slightly more than two of the slice's port budgets in flat timing: the `ftc_ing` inputs 431 ps against 430 ps, and the scan inputs 697 ps against 660 ps in func and 4,193 ps against 4,170 ps in shift. From commit a7ed71c the budgets are 440 ps, 720 ps and 4,220 ps, with the outer ingress split again (`fto_ing` outputs 305 ps, `ing` inputs 672 ps; doc/plan.rst, section *Rebuilt budgets*); the slice built on them has not been signed off yet.
+- Two slice port budgets are used beyond their figures in flat timing of the build of 32565ef, which meets: the `cfg` inputs 521 ps against 500 ps at `u_slice0` in both modes, and the `ftc_ing_credit` outputs 152 ps against 140 ps in shift (115 ps in func). From commit 71bab99 they are 540 ps and 170 ps in shift (doc/plan.rst, section *Rebuilt budgets*; design review rows D1 to D7), which needs a new slice and top build; a `make signoff` of these changes runs in a fresh clone and has not ended. The row stands in signoff/pending (`anser-cmp:port-budgets`). Until it is closed no `--release` run has been made on the build of 32565ef, and release 1.0 stays at the databases of a5cf432.
 - The slice's bus inputs are timed with a BUFx4 drive, where flat timing read slews of up to 287 ps just inside them; flat timing times them at their real slews. The control and scan inputs take an HB1xp67 for setup, and the slice's views hold the top to that slew at the timed ones.
-- The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 389 ps of the 410 ps budget on this build.
-- The top of the build in progress misses setup after its two repair rounds: -27.6 ps on the rounds' measure, -5.3 ps in the closing ECO's flat timing (`l2b_valid` into a column clock gate's enable), against +5.8 ps on the release build. Its timing-driven placement reads the new slice views, and its global route read -148.8 ps after the full reroute (-74.4 ps before), with a `scan_en` chain of 18 buffers over its `set_max_delay` in the flow's own timing, which sign-off holds constant.
-- The global-route estimate reads the worst path 33.3 ps short of extraction on the clean build (-74.4 ps against -107.7 ps), against a goal of about 20 ps, and its total negative slack under a fifth of the extracted one (runs/anser_closure.rst). About 55 ps of the column's worst paths is the 5% derate on the unshared part of the tree.
-- The repair rounds' routes are slow where their split buffers stand in the column's north band: round 1 took 57 minutes, most of it on about one thread. A stopped build now resumes after the last finished round (a note per round with the stage key's hash, `flow/anser_top/eco_rounds.sh`); the resume was tried with stand-in tools only, not on a real stop.
-- The repair rounds judge only func at SS and FF, and from the second round on repair setup without buffering, to avoid RSZ-0074. The slice's ECO stage makes one round of swaps in one session, which can read setup too well on nets that it touched; sign-off extracts afresh.
-- The core reset, functional scan out and the outer ingress bus kept under 20 ps at each level on the builds of commits cd78119 and 357fdf4, and the slice's port skew was 41.4 ps against its 50 ps limit there. Neither was read again on the clean build.
-- Repeated code not yet merged: the swap-file writing in the threshold and hold planners (flow/lib/eco.tcl), and the re-reading of constraints on the parasitics, written out in six stages.
+- The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 390 ps of the 410 ps budget on this build.
+- The repair rounds judge the nets that they touch on placement estimates, which read about 31 ps better than the extraction of their route on this build (+3.5 ps against -27.6 ps after round 2); the closing ECO's sizing on the extraction takes up what is left, but cannot add buffers once a cell has changed in its session (EST-0104). The repair rounds judge only func at SS and FF, and from the second round on repair setup without buffering, to avoid RSZ-0074. The slice's ECO stage makes one round of swaps in one session, which can read setup too well on nets that it touched; sign-off extracts afresh.
+- The repair rounds' routes are slow where their split buffers stand in the column's north band (2,941 s for round 1 on this build). A stopped build resumes after the last finished round (a note per round with the stage key's hash, `flow/anser_top/eco_rounds.sh`); the resume was tried with stand-in tools only, not on a real stop, and it does not check that the round's database still exists.
+- Repeated code not yet merged: the swap-file writing in the threshold and hold planners (flow/lib/eco.tcl), the re-reading of constraints on the parasitics, written out in six stages. Each of these files is in a stage key of the build, so merging them rebuilds from that stage.
 - Known weaknesses of the tests: two slice mutants survive that no port-level test can show (`egr_bytes` while `egr_valid` is low, and a compressed-buffer read on a raw beat, whose data is never used; doc/testplan.rst); the look-ahead assertion is bound into the RTL outside sign-off, is absent from the mutant and gate-level runs, and compares the read with the set's own flops; an X on `md_req_ready`, `md_rsp_valid` or `ahb_htrans` where the block samples it fails only the gate-mapped form of the four-state run; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack. The `hresetn` release is taken as asynchronous and not timed against `hclk` (doc/integration.rst).
 
 ## Documents
