@@ -30,7 +30,7 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (27,848 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-All figures come from the clean build of commit 32565ef: the sign-off runs of its `make signoff`, the top's recorded in runs/signoff.csv by a second run with `--record` on the same databases (the slice's rows come from its `--record` run on the same slice databases), `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks of `make signoff`. `make ci` passed (exit status 0) on commits 8632c76, 81d4fe2, 3c5ae22 and 73da26a in clean clones with an empty HOME. `make handoff` built every view of both levels from the databases of 32565ef, as it had from the release build's (runs/anser_bus_plan.rst and runs/anser_closure.rst, sections *Hand-off views*).
+All figures come from the clean build of commit 32565ef: the sign-off runs of its `make signoff`, the top's recorded in runs/signoff.csv by a second run with `--record` on the same databases (the slice's rows come from its `--record` run on the same slice databases), `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks of `make signoff`. `make ci` passed (exit status 0) on commits 8632c76, 81d4fe2, 3c5ae22, 73da26a and 171af30 in clean clones with an empty HOME. `make handoff` built every view of both levels from the databases of 32565ef, as it had from the release build's (runs/anser_bus_plan.rst and runs/anser_closure.rst, sections *Hand-off views*).
 
 Closed:
 - One `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check; on the build of 32565ef it ended in PASS. No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (44 pins on this build, 34 of them given an HB1xp67, the rest having one).
