@@ -490,6 +490,31 @@ view, and ended with exit status 0:
      anser_top_slow.lib, anser_top_typical.lib, anser_top_fast.lib
    views_slow 72 s, views_typical 86 s, views_fast 85 s at the top
 
+Build of the budget moves
+-------------------------
+
+``make signoff`` of commit 71bab99 started in a fresh clone whose ``build/``
+began empty, and was restarted at commit 4b815e6 after the shift constraints'
+comment moved (the slice restarted at global placement). The slice came out
+byte-identical to the build of 32565ef (``final.odb`` and all four views
+compare equal), since its configuration paths keep 234.6 ps and the shift
+credit output has its 10 ns period. Its sign-off on the moved budgets passed
+with the same figures, and so did its scan and measure steps:
+
+.. code-block:: text
+
+   slice         PASS  1700 s
+   SIGNOFF PASS anser_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=3775.9 wire_length_um=2.4745e+05 power_mw=65.331 period_ns=1 setup_slack_ns=0.008759 hold_slack_ns=0.002891 ...
+   scan-slice    PASS  43 s
+   measure-slice PASS  54 s
+
+The top's stage keys through global placement equal those of the build of
+32565ef, and its global route read the same -148.8 ps and +5.3 ps. The
+repair rounds and the closing ECO have new keys (their scripts changed), so
+they run again. The top's detailed route was running when this record was
+written; the build resumes in the same folder.
+
 What was run and what was not
 -----------------------------
 
