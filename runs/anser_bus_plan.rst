@@ -512,7 +512,9 @@ with the same figures, and so did its scan and measure steps:
 The top's stage keys through global placement equal those of the build of
 32565ef, and its global route read the same -148.8 ps and +5.3 ps. The
 repair rounds and the closing ECO have new keys (their scripts changed), so
-they run again. The top's detailed route was running when this record was
+they run again. The top's detailed route ended in 2,720 s, and its
+extraction read the same -159.8 ps before and -48.9 ps after the threshold
+swaps (808 cells). The repair rounds were starting when this record was
 written; the build resumes in the same folder.
 
 What was run and what was not

@@ -45,7 +45,7 @@ Closed:
 - The own IR measure counts power as sign-off does and reads sign-off's drop to within 0.005 points at both levels. The metadata controller's look-ahead set read is checked by an assertion over the ten bench runs (`make lookahead`).
 
 Open:
-- Two slice port budgets are used beyond their figures in flat timing of the build of 32565ef, which meets: the `cfg` inputs 521 ps against 500 ps at `u_slice0` in both modes, and the `ftc_ing_credit` outputs 152 ps against 140 ps in shift (115 ps in func). From commit 71bab99 they are 540 ps and 170 ps in shift (doc/plan.rst, section *Rebuilt budgets*; design review rows D1 to D7), which needs a new slice and top build. A `make signoff` of these changes runs in a fresh clone: its slice came out identical to the build of 32565ef and passed sign-off on the moved budgets, and its top had reached detailed routing, with the same global route, when this README was written (runs/anser_bus_plan.rst, section *Build of the budget moves*). The row stands in signoff/pending (`anser-cmp:port-budgets`). Until it is closed no `--release` run has been made on the build of 32565ef, and release 1.0 stays at the databases of a5cf432.
+- Two slice port budgets are used beyond their figures in flat timing of the build of 32565ef, which meets: the `cfg` inputs 521 ps against 500 ps at `u_slice0` in both modes, and the `ftc_ing_credit` outputs 152 ps against 140 ps in shift (115 ps in func). From commit 71bab99 they are 540 ps and 170 ps in shift (doc/plan.rst, section *Rebuilt budgets*; design review rows D1 to D7), which needs a new slice and top build. A `make signoff` of these changes runs in a fresh clone: its slice came out identical to the build of 32565ef and passed sign-off on the moved budgets, and its top had reached its repair rounds, with the same global route and the same extracted setup after the threshold swaps (-48.9 ps), when this README was written (runs/anser_bus_plan.rst, section *Build of the budget moves*). The row stands in signoff/pending (`anser-cmp:port-budgets`). Until it is closed no `--release` run has been made on the build of 32565ef, and release 1.0 stays at the databases of a5cf432.
 - The slice's bus inputs are timed with a BUFx4 drive, where flat timing read slews of up to 287 ps just inside them; flat timing times them at their real slews. The control and scan inputs take an HB1xp67 for setup, and the slice's views hold the top to that slew at the timed ones.
 - The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 390 ps of the 410 ps budget on this build.
 - The repair rounds judge the nets that they touch on placement estimates, which read about 31 ps better than the extraction of their route on this build (+3.5 ps against -27.6 ps after round 2); the closing ECO's sizing on the extraction takes up what is left, but cannot add buffers once a cell has changed in its session (EST-0104). The repair rounds judge only func at SS and FF, and from the second round on repair setup without buffering, to avoid RSZ-0074. The slice's ECO stage makes one round of swaps in one session, which can read setup too well on nets that it touched; sign-off extracts afresh.
