@@ -58,16 +58,17 @@ expect_line() {
 # Expect a line of a case's log to equal the real run's line, or with mode
 # verdict only its first word, the verdict, with the figures free to differ
 expect_unchanged() {
-  local name=$1 pattern=$2 mode=${3:-line} real case
+  local name=$1 pattern=$2 mode=${3:-line} real case line
   expectations=$((expectations + 1))
   real=$(grep -- "$pattern" "$OUT/real/bus_plan.log" | head -n 1)
-  case=$(grep -- "$pattern" "$OUT/$name/bus_plan.log" | head -n 1)
+  line=$(grep -- "$pattern" "$OUT/$name/bus_plan.log" | head -n 1)
+  case=$line
   if [ "$mode" = verdict ]; then
     real=${real%% *}
     case=${case%% *}
   fi
   if [ -n "$real" ] && [ "$real" = "$case" ]; then
-    echo "PASS  $name: unchanged $mode: $(grep -- "$pattern" "$OUT/$name/bus_plan.log" | head -n 1 | cut -c1-140)"
+    echo "PASS  $name: unchanged $mode: $(echo "$line" | cut -c1-140)"
   else
     echo "FAIL  $name: the line matching '$pattern' reads '$(echo "$case" | cut -c1-140)' where the real run reads '$(echo "$real" | cut -c1-140)'"
     misses=$((misses + 1))
