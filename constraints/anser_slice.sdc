@@ -62,7 +62,7 @@ set_input_delay {*}$outside -max 360 [get_ports {fto_egr_valid fto_egr_last fto_
 set_input_delay {*}$outside -min 30 [get_ports {fto_egr_valid fto_egr_last fto_egr_raw fto_egr_bytes[*] fto_egr_data[*]}]
 set_input_delay {*}$outside -max 260 [get_ports ftc_egr_credit]
 set_output_delay {*}$outside -max 305 [get_ports {fto_ing_valid fto_ing_data[*]}]
-set_output_delay {*}$outside -max 140 [get_ports ftc_ing_credit]
+set_output_delay {*}$outside -max 170 [get_ports ftc_ing_credit]
 set_output_delay {*}$outside -min -20 [get_ports ftc_ing_credit]
 set_output_delay {*}$outside -max 380 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*]}]
 set_output_delay {*}$outside -min -50 [get_ports {ftc_egr_valid ftc_egr_last ftc_egr_raw ftc_egr_bytes[*] ftc_egr_data[*]}]

@@ -23,7 +23,9 @@ the slices and the budget split that covers the clean build's flat timing,
 worked on the slice of commit a7ed71c and the flat timing of the clean build
 of commit a5cf432. Rows D1 to D7 come from an independent review of the
 ``cfg_*`` and shift ``ftc_ing_credit`` budget moves, worked on the flat
-timing of the clean build of commit 32565ef.
+timing of the clean build of commit 32565ef. Row E1 records the cause of
+row D6, traced on the same flat timing, and the budget change that follows
+from it.
 
 Severity is high where data, order or configuration can be wrong, medium where
 a limit or a rate is missed, and low where the plan was inaccurate but the
@@ -856,8 +858,9 @@ follows the scale given above.
        modes. Flat timing of the build of 32565ef used 151.7 ps outside
        ``ftc_ing_credit`` in shift.
      - low
-     - The shift budget is 170 ps, 18.3 ps over the flat figure. In func
-       140 ps keeps 24.5 ps over 115.5 ps.
+     - The shift budget is 170 ps, 18.3 ps over the flat figure. The
+       ``func`` figure of 115.5 ps was read low (row E1), and ``func`` takes
+       170 ps too.
      - flat timing in shift mode
    * - D5
      - The project's pending row for the port budgets still described the
@@ -870,9 +873,26 @@ follows the scale given above.
        than in func, and ``ing_credit`` shows the same gap. The 10 ns shift
        period does not explain it.
      - low
-     - None yet. The cause was not traced, and the shift budgets cover both
-       figures.
+     - Traced in row E1. The shift figure is the true one in both modes.
      - flat timing in shift mode
+   * - E1
+     - Flat timing read the ``func`` outside path of ``ftc_ing_credit`` as
+       115.5 ps at ``u_slice1``, but the path is the same in both modes and
+       takes 151.7 ps, 11.7 ps over its 140 ps ``func`` budget. The pin
+       table took the output's required time from the pin. There it kept
+       the 36.3 ps clock reconvergence credit of another path into the same
+       ``u_dispatcher.credit_in_q`` flops, from the core reset's second
+       stage, which test mode holds constant in ``shift``. ``ing_credit``
+       read low by the same amount (293.5 ps at ``u_slice0``, not 257 ps).
+       With every such credit removed, the late figures of the credit pins
+       move by 36.3 ps and the early figures of ``egr_valid`` and
+       ``core_rst_n`` by 21 to 55 ps, all within their budgets.
+     - medium
+     - ``ftc_ing_credit`` takes 170 ps in both modes, and flat timing builds
+       its pin table with clock reconvergence pessimism removal off, which
+       can only read a figure tighter. The worst-path figures and the
+       verdict keep the credit.
+     - flat timing in func mode
    * - D7
      - The plan and the integration notes said that the slice is timed with
        a ``BUFx4_ASAP7_75t_R`` on every input, while its constraints drive

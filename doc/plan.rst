@@ -1026,7 +1026,7 @@ before an input and after an output, in ``func`` unless marked.
    * - ``ftc_ing_credit``
      - 82 (120 in ``shift``)
      - 5
-     - output delay 140 (170 in ``shift``)
+     - output delay 170
      - -20
    * - ``ftc_egr_*`` outputs
      - 355
@@ -1072,8 +1072,8 @@ inside budget against the inside time that flat timing read:
    * - ingress credit
      - 320 (276.0)
      - 7.6
-     - 490 (95.5)
-     - 140
+     - 460 (95.5)
+     - 170
      - 957.6
    * - egress credit
      - column 260
@@ -1130,11 +1130,17 @@ the column's middle over the south strip, and ``u_slice0`` is the farthest
 slice. The ``cfg_*`` inputs now take 540 ps, the flat figure and about
 20 ps, which the slice's configuration paths have room for: their worst path
 inside the slice of that build kept 234.6 ps at the slow corner against
-500 ps. The ``ftc_ing_credit`` output takes 170 ps in ``shift`` only, at its
-10 ns period; in ``func`` its 140 ps keeps 25 ps over the flat figure. No
-budget is lowered, so no slice constraint becomes easier. The top gains
-40 ps for ``cfg_*`` and 30 ps for ``ftc_ing_credit`` in ``shift``, which it
-already took. At ``u_slice0`` flat timing reads 521.1 ps outside and
+500 ps. The ``ftc_ing_credit`` output takes 170 ps in both modes. Its ``func``
+figure of 115 ps was read 36 ps low. The pin table took each output's
+required time from the pin, and there it kept the clock reconvergence credit
+of the core reset's path into the same dispatcher credit flops, a path that
+test mode holds constant in ``shift``. The credit path itself is the same in
+both modes and takes 151.7 ps at ``u_slice1``, so flat timing now builds the
+pin table with that credit removed. ``ing_credit`` read low by the same
+36 ps and stays well inside its 650 ps. No budget is lowered, so no slice
+constraint becomes easier. The top gains 40 ps for ``cfg_*`` and 30 ps for
+``ftc_ing_credit``, which it already took, and the slice's credit
+feedthrough keeps 460 ps inside against the 95.5 ps read flat. At ``u_slice0`` flat timing reads 521.1 ps outside and
 211.7 ps inside for ``cfg_*``, 732.8 ps of the 970 ps.
 
 Latency budget

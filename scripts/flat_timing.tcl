@@ -335,7 +335,11 @@ foreach slice $slices {
 }
 
 # Tabulate arrival, required time and slack just inside every slice pin.
-# Required times are arrival plus slack, per edge.
+# Required times are arrival plus slack, per edge. Take them with clock
+# reconvergence pessimism removal off: a pin's required time can keep the
+# credit of another path into the same register (36 ps from the core reset
+# into the dispatcher's credit flops), and off it can only read tighter.
+set sta_crpr_enabled 0
 set table [open $out/slice_pins.tsv w]
 puts $table [join {mode corner period_ps slice latency_ps direction group pin arrival_max required_max slack_max arrival_min required_min slack_min} "\t"]
 foreach slice $slices {
@@ -370,6 +374,7 @@ foreach slice $slices {
   }
 }
 close $table
+set sta_crpr_enabled 1
 puts "wrote $out/slice_pins.tsv"
 
 # Tabulate the slew at each slice input, at its top driver and just inside

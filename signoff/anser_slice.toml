@@ -96,12 +96,6 @@ output_ns = [0.0, 0.305]
 
 [[timing.port]]
 name = "ftc_ing_credit"
-modes = ["func"]
-output_ns = [-0.02, 0.14]
-
-[[timing.port]]
-name = "ftc_ing_credit"
-modes = ["shift"]
 output_ns = [-0.02, 0.17]
 
 [[timing.port]]
