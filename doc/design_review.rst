@@ -25,7 +25,9 @@ of commit a5cf432. Rows D1 to D7 come from an independent review of the
 ``cfg_*`` and shift ``ftc_ing_credit`` budget moves, worked on the flat
 timing of the clean build of commit 32565ef. Row E1 records the cause of
 row D6, traced on the same flat timing, and the budget change that follows
-from it.
+from it. Rows E2 to E8 come from an independent review of that change,
+worked on the same flat timing read with the old and the new pin table and
+on the slice's sign-off reports of that build.
 
 Severity is high where data, order or configuration can be wrong, medium where
 a limit or a rate is missed, and low where the plan was inaccurate but the
@@ -875,24 +877,6 @@ follows the scale given above.
      - low
      - Traced in row E1. The shift figure is the true one in both modes.
      - flat timing in shift mode
-   * - E1
-     - Flat timing read the ``func`` outside path of ``ftc_ing_credit`` as
-       115.5 ps at ``u_slice1``, but the path is the same in both modes and
-       takes 151.7 ps, 11.7 ps over its 140 ps ``func`` budget. The pin
-       table took the output's required time from the pin. There it kept
-       the 36.3 ps clock reconvergence credit of another path into the same
-       ``u_dispatcher.credit_in_q`` flops, from the core reset's second
-       stage, which test mode holds constant in ``shift``. ``ing_credit``
-       read low by the same amount (293.5 ps at ``u_slice0``, not 257 ps).
-       With every such credit removed, the late figures of the credit pins
-       move by 36.3 ps and the early figures of ``egr_valid`` and
-       ``core_rst_n`` by 21 to 55 ps, all within their budgets.
-     - medium
-     - ``ftc_ing_credit`` takes 170 ps in both modes, and flat timing builds
-       its pin table with clock reconvergence pessimism removal off, which
-       can only read a figure tighter. The worst-path figures and the
-       verdict keep the credit.
-     - flat timing in func mode
    * - D7
      - The plan and the integration notes said that the slice is timed with
        a ``BUFx4_ASAP7_75t_R`` on every input, while its constraints drive
@@ -901,6 +885,73 @@ follows the scale given above.
      - low
      - Both documents name the two drivers.
      - document build
+   * - E1
+     - Flat timing read the ``func`` outside path of ``ftc_ing_credit`` as
+       115.5 ps at ``u_slice1``, but the path is the same in both modes and
+       takes 151.7 ps, 11.7 ps over its 140 ps ``func`` budget. The pin
+       table took the output's required time from the pin. There it kept
+       the 36.3 ps clock reconvergence credit of another path into the same
+       ``u_dispatcher.credit_in_q`` flops, from the core reset's second
+       stage, which test mode holds constant in ``shift``. ``ing_credit``
+       read low by the same amount (293.6 ps at ``u_slice0``, not 257.4 ps).
+       With every such credit removed, the late figures of the credit pins
+       move by 36.3 ps and the early figure of ``egr_valid`` by 30.7 ps at
+       the fast corner. At each moved pin the worst path through it gives
+       the new figure, so the old ones were optimistic. Every group stays
+       within its budget.
+     - medium
+     - ``ftc_ing_credit`` takes 170 ps in both modes, and flat timing builds
+       its pin table with clock reconvergence pessimism removal off, which
+       can only read a figure tighter. The worst-path figures and the
+       verdict keep the credit.
+     - flat timing in func mode
+   * - E2
+     - The commit that moved the budget emptied the pending list before any
+       build carrying the moved constraints had been signed off.
+     - medium
+     - The row stands again, with the moved figures, until such a build
+       passes.
+     - ``signoff run --release``
+   * - E3
+     - The README still gave the credit budget as 170 ps in ``shift`` only.
+     - low
+     - The README gives 170 ps in both modes and the cause.
+     - none
+   * - E4
+     - No record in runs/ held the flat timing read again with the credit
+       off.
+     - low
+     - The record of the budget moves has a section with the before and
+       after figures.
+     - none
+   * - E5
+     - Row E1 gave ``ing_credit`` at ``u_slice0`` as 293.5 ps, where the
+       table reads 293.6 ps.
+     - low
+     - Corrected.
+     - none
+   * - E6
+     - Row E1 mixed columns for the early figures. ``core_rst_n`` is an
+       input, whose budget reads its arrival, which did not move. The
+       54.6 ps move of ``egr_valid`` is at the slow corner, which the early
+       budgets do not read.
+     - low
+     - Row E1 gives the 30.7 ps fast-corner move of ``egr_valid`` only.
+     - none
+   * - E7
+     - The plan set 460 ps inside for the credit feedthrough against
+       95.5 ps, a figure of the first full pass. The build of 32565ef reads
+       143.5 ps flat and 148.4 ps in the slice's sign-off.
+     - low
+     - The plan gives 143.5 ps.
+     - slice sign-off
+   * - E8
+     - The plan's budget table keeps the first pass's ``func`` figures of
+       ``ing_credit`` and ``ftc_ing_credit``, which read low for the same
+       reason as in row E1.
+     - low
+     - The table says so under it. Row E1 follows row D7.
+     - none
 
 The other changes held in the cases that were worked. An idle line takes at
 most 16 cycles at every slice position, against 19. At SLICE_WORDS = 4 the

@@ -1044,6 +1044,10 @@ before an input and after an output, in ``func`` unless marked.
      - output delay 640 (4,160 in ``shift``)
      - 0
 
+The ``func`` maxima of ``ing_credit`` and ``ftc_ing_credit`` read 36 ps low,
+for the reason given at the end of this section. Their ``shift`` figures are
+the true ones for both modes.
+
 ``scan_en`` and ``test_mode`` are constant in both slice modes, so their
 500 ps is nominal. The four buses that cross two slices, with the slice's
 inside budget against the inside time that flat timing read:
@@ -1140,7 +1144,7 @@ pin table with that credit removed. ``ing_credit`` read low by the same
 36 ps and stays well inside its 650 ps. No budget is lowered, so no slice
 constraint becomes easier. The top gains 40 ps for ``cfg_*`` and 30 ps for
 ``ftc_ing_credit``, which it already took, and the slice's credit
-feedthrough keeps 460 ps inside against the 95.5 ps read flat. At ``u_slice0`` flat timing reads 521.1 ps outside and
+feedthrough keeps 460 ps inside against the 143.5 ps read flat. At ``u_slice0`` flat timing reads 521.1 ps outside and
 211.7 ps inside for ``cfg_*``, 732.8 ps of the 970 ps.
 
 Latency budget

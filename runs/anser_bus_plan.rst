@@ -517,6 +517,56 @@ extraction read the same -159.8 ps before and -48.9 ps after the threshold
 swaps (808 cells). The repair rounds were starting when this record was
 written; the build resumes in the same folder.
 
+Credit budget read again
+------------------------
+
+The ``ftc_ing_credit`` output read 36 ps longer in ``shift`` than in
+``func`` (design review, row D6). The two modes time the same path, from
+``u_slice0/ing_credit`` through ``u_slice1``'s feedthrough to
+``u_dispatcher.credit_in_q[0]``, with the same arrival and required time
+apart from the period. The pin table took each output's required time from
+the pin, which kept a credit that belongs to another path into the same
+flop. The core reset's second stage reaches that flop through an AND gate
+with ``!test_mode``, so it is timed in ``func`` only, and it shares the
+column's clock tree with the flop down to
+``clkbuf_0_clkbuf_core_clk_port_clk_regs``:
+
+.. code-block:: text
+
+   credit path    clock reconvergence pessimism   0.0   slack 383.8 ps
+   reset path     clock reconvergence pessimism  36.3   slack 279.4 ps
+   pin table      u_slice1/ftc_ing_credit slack_max 420.04 (CRPR on), 383.78 (CRPR off)
+
+``scripts/flat_timing.tcl`` now builds the pin table with clock
+reconvergence pessimism removal off. It was run again with ``make
+flat-timing``'s commands on the sign-off netlists and parasitics of the
+build of 32565ef (2 threads). Worst paths and verdicts are unchanged (func
+setup +8.8 ps, hold +10.2 ps and +3.2 ps), and so is every arrival. The
+moved figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pin table with the credit
+     - Without it
+   * - ``ftc_ing_credit`` outside, ``func``, ``u_slice1``
+     - 115.5 ps
+     - 151.7 ps
+   * - ``ing_credit`` outside, ``func``, ``u_slice0``
+     - 257.4 ps
+     - 293.6 ps
+   * - ``egr_valid`` early, fast corner, ``u_slice1``
+     - slack 127.0 ps
+     - slack 96.3 ps
+
+With the budgets of commit 71bab99 the port budget script then reports
+``flat timing uses more than the budget: ftc_ing_credit late 0.152 ns over
+0.140 ns`` in ``func``, where the old table passed it. With 170 ps in both
+modes every timed group stays within its budget and the joined buses hold
+(func ``ing_credit`` to ``fto_ing_credit``: 990 ps of budget, 970.8 ps
+needed).
+
 What was run and what was not
 -----------------------------
 
