@@ -8,7 +8,7 @@ The picture is the final top of the clean build of commit 32565ef (`make top-rou
 
 ## Status
 
-Both levels are signed off on one clean build by `make signoff`, run in a fresh clone whose `build/` began empty at commit 6fc4eed and was resumed at later commits, every stage kept only while its inputs' content was unchanged, so its databases are those of commit 32565ef (runs/anser_bus_plan.rst). `make signoff` ended in PASS: SIGNOFF PASS at the slice (28 checks) and at the top (29 checks), with `lock` compared against the locked limits; flat timing across the hierarchy meets setup and hold in both modes at both corners; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. Two slice port budgets are used beyond their figures in that flat timing while it meets: the `cfg` inputs 521 ps against 500 ps, and the `ftc_ing_credit` outputs 152 ps against 140 ps in shift. They stand in signoff/pending under the key `anser-cmp`, so no `signoff run --release` has been made on this build. Release 1.0 remains the databases of the earlier clean build of commit a5cf432 (runs/anser_closure.rst), on which `signoff run --release` passed at both levels while signoff/pending was empty, and whose bus plan check failed 11 of 128 checks; the build of 32565ef fixes those misses at their causes, and every figure below is its own.
+Both levels are signed off on one clean build by `make signoff`, run in a fresh clone whose `build/` began empty at commit 6fc4eed and was resumed at later commits, every stage kept only while its inputs' content was unchanged, so its databases are those of commit 32565ef (runs/anser_bus_plan.rst). `make signoff` ended in PASS: SIGNOFF PASS at the slice (28 checks) and at the top (29 checks), with `lock` compared against the locked limits; flat timing across the hierarchy meets setup and hold in both modes at both corners; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. Two slice port budgets are used beyond their figures in that flat timing while it meets: the `cfg` inputs 521 ps against 500 ps, and the `ftc_ing_credit` outputs 152 ps against 140 ps in both modes (func read 115 ps before the pin table took the clock reconvergence credit off). They stand in signoff/pending under the key `anser-cmp`, so no `signoff run --release` has been made on this build. Release 1.0 remains the databases of the earlier clean build of commit a5cf432 (runs/anser_closure.rst), on which `signoff run --release` passed at both levels while signoff/pending was empty, and whose bus plan check failed 11 of 128 checks; the build of 32565ef fixes those misses at their causes, and every figure below is its own.
 
 The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), and the top 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
 
@@ -45,11 +45,11 @@ Closed:
 - The own IR measure counts power as sign-off does and reads sign-off's drop to within 0.005 points at both levels. The metadata controller's look-ahead set read is checked by an assertion over the ten bench runs (`make lookahead`).
 
 Open:
-- Two slice port budgets are used beyond their figures in flat timing of the build of 32565ef, which meets: the `cfg` inputs 521 ps against 500 ps at `u_slice0` in both modes, and the `ftc_ing_credit` outputs 152 ps against 140 ps in shift (115 ps in func). From commit 71bab99 they are 540 ps and 170 ps in shift (doc/plan.rst, section *Rebuilt budgets*; design review rows D1 to D7), which needs a new slice and top build. A `make signoff` of these changes runs in a fresh clone: its slice came out identical to the build of 32565ef and passed sign-off on the moved budgets, and its top had reached its repair rounds, with the same global route and the same extracted setup after the threshold swaps (-48.9 ps), when this README was written (runs/anser_bus_plan.rst, section *Build of the budget moves*). The row stands in signoff/pending (`anser-cmp:port-budgets`). Until it is closed no `--release` run has been made on the build of 32565ef, and release 1.0 stays at the databases of a5cf432.
+- Two slice port budgets are used beyond their figures in flat timing of the build of 32565ef, which meets: the `cfg` inputs 521 ps against 500 ps at `u_slice0` in both modes, and the `ftc_ing_credit` output 151.7 ps against 140 ps. Flat timing had read the latter as 115 ps in func, because its pin table kept the clock reconvergence credit of the core reset's path into the same dispatcher flops; it now builds that table with the credit off (doc/design_review.rst, rows D6 and E1). From commits 71bab99 and f6a82f4 the budgets are 540 ps and 170 ps in both modes (doc/plan.rst, section *Rebuilt budgets*), which needs a new slice and top build. A `make signoff` of these changes runs in a fresh clone (runs/anser_bus_plan.rst, section *Build of the budget moves*). The row stands in signoff/pending (`anser-cmp:port-budgets`). Until it is closed no `--release` run has been made on the build of 32565ef, and release 1.0 stays at the databases of a5cf432.
 - The slice's bus inputs are timed with a BUFx4 drive, where flat timing read slews of up to 287 ps just inside them; flat timing times them at their real slews. The control and scan inputs take an HB1xp67 for setup, and the slice's views hold the top to that slew at the timed ones.
 - The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 390 ps of the 410 ps budget on this build.
 - The repair rounds judge the nets that they touch on placement estimates, which read about 31 ps better than the extraction of their route on this build (+3.5 ps against -27.6 ps after round 2); the closing ECO's sizing on the extraction takes up what is left, but cannot add buffers once a cell has changed in its session (EST-0104). The repair rounds judge only func at SS and FF, and from the second round on repair setup without buffering, to avoid RSZ-0074. The slice's ECO stage makes one round of swaps in one session, which can read setup too well on nets that it touched; sign-off extracts afresh.
-- The repair rounds' routes are slow where their split buffers stand in the column's north band (2,941 s for round 1 on this build). A stopped build resumes after the last finished round (a note per round with the stage key's hash, `flow/anser_top/eco_rounds.sh`); the resume was tried with stand-in tools only, not on a real stop, and it does not check that the round's database still exists.
+- The repair rounds' routes are slow where their split buffers stand in the column's north band (2,941 s for round 1 on this build). A stopped build resumes after the last finished round (a note per round with the stage key's hash, `flow/anser_top/eco_rounds.sh`), and runs a round again when its database or parasitics are gone. The resume was tried with stand-in tools only, not on a real stop.
 - Repeated code not yet merged: the swap-file writing in the threshold and hold planners (flow/lib/eco.tcl), the re-reading of constraints on the parasitics, written out in six stages. Each of these files is in a stage key of the build, so merging them rebuilds from that stage.
 - Known weaknesses of the tests: two slice mutants survive that no port-level test can show (`egr_bytes` while `egr_valid` is low, and a compressed-buffer read on a raw beat, whose data is never used; doc/testplan.rst); the look-ahead assertion is bound into the RTL outside sign-off, is absent from the mutant and gate-level runs, and compares the read with the set's own flops; an X on `md_req_ready`, `md_rsp_valid` or `ahb_htrans` where the block samples it fails only the gate-mapped form of the four-state run; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack. The `hresetn` release is taken as asynchronous and not timed against `hclk` (doc/integration.rst).
 
