@@ -514,8 +514,49 @@ The top's stage keys through global placement equal those of the build of
 repair rounds and the closing ECO have new keys (their scripts changed), so
 they run again. The top's detailed route ended in 2,720 s, and its
 extraction read the same -159.8 ps before and -48.9 ps after the threshold
-swaps (808 cells). The repair rounds were starting when this record was
-written; the build resumes in the same folder.
+swaps (808 cells). Its first repair round was routing when the run was
+stopped at the end of a session. It resumed at commit a15cdd2, and was
+stopped again in its closing ECO once the credit budget moved (section
+*Credit budget read again*), since a new slice extraction changes that
+stage's key. It resumed at commit f659b81, which carries the budgets of
+the table in both modes, and ended in PASS:
+
+.. code-block:: text
+
+   slice          PASS  1569 s      (global placement on, for the new constraints)
+   signoff-slice  PASS  265 s
+   scan-slice     PASS  43 s
+   measure-slice  PASS  59 s
+   top            PASS  3289 s      (closing ECO, final, GDS)
+   signoff-top    PASS  1211 s
+   bus-plan       PASS  11 s
+   measure-top    PASS  186 s
+   scan-top       PASS  307 s
+   flat-timing    PASS  634 s
+   anser_slice: SIGNOFF PASS, 28 checks passed
+     setup_slack_ns=0.008759 hold_slack_ns=0.002891 power_mw=65.3312 cell_area_um2=3775.88 wire_length_um=247450 ir_drop_pct=0.884857
+   anser_top: SIGNOFF PASS, 29 checks passed
+     setup_slack_ns=0.008997 hold_slack_ns=0.004618 power_mw=305.619 cell_area_um2=8842.1 wire_length_um=641611 ir_drop_pct=1.39286
+   make signoff: PASS
+
+The slice's netlist, views and extraction are those of the build of
+32565ef, apart from the date in the parasitics' header, and so are its
+sign-off figures. The top's repair rounds took 3,978 s and left -27.6 ps of
+setup on the flow's extraction; the closing ECO took 3,165 s and left
+-14.7 ps there, with the top's final netlist equal to that of 32565ef and the
+same sign-off figures. Flat timing meets as before (func setup +8.8 ps, hold
++10.2 ps and +3.2 ps; shift hold +5.0 ps and +4.6 ps), and every port group
+now stays within its budget in both modes:
+
+.. code-block:: text
+
+   cfg             in   0.540    0.521    u_slice0
+   ing_credit      out  0.650    0.294    u_slice0
+   ftc_ing_credit  out  0.170    0.152    u_slice1
+   every timed group stays within its budget
+   every joined bus leaves room for both slices
+
+The port budget row is closed with this build, and signoff/pending is empty.
 
 Credit budget read again
 ------------------------
