@@ -608,10 +608,53 @@ modes every timed group stays within its budget and the joined buses hold
 (func ``ing_credit`` to ``fto_ing_credit``: 990 ps of budget, 970.8 ps
 needed).
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 2f64077, which empties signoff/pending. ``make
+signoff`` of that commit in the same clone kept every stage and ran both
+sign-offs and the own checks again, since the pending list is an input of
+the sign-off runs:
+
+.. code-block:: text
+
+   signoff-slice  PASS  891 s
+   signoff-top    PASS  1916 s
+   flat-timing    PASS  875 s
+   bus-plan, scan-slice, scan-top, measure-slice, measure-top  PASS
+   make signoff: PASS
+
+``signoff run --release`` then ran at the slice and then at the top, each
+with its own ``--out``, from a checkout of 2f64077 whose ``build/`` is the
+clone's, beside the locked limits:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   SIGNOFF PASS anser_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS anser_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal those of the build of 32565ef to the last digit that
+sign-off prints (slice setup +8.759 ps, hold +2.891 ps, 65.33 mW; top setup
++8.997 ps, hold +4.618 ps, 305.62 mW), so runs/signoff.csv was not recorded
+again. ``make handoff`` built both hand-off folders from these databases
+(101 MB for the slice and 329 MB for the top), and ``make
+top-route-picture`` and the slice's picture came out byte-identical to the
+committed ones. ``make ci`` passed (exit status 0) in a clean clone of
+2f64077 with an empty HOME.
+
 What was run and what was not
 -----------------------------
 
-Run on this build: the whole of ``make signoff`` in a fresh clone whose
+Run on the release build: ``make signoff`` in a fresh clone whose
+``build/`` began empty at commit 71bab99, resumed at commits 4b815e6,
+a15cdd2, f659b81 and 2f64077 (PASS); ``signoff run --release`` at both
+levels (PASS); ``make handoff``; ``make ci`` on 2f64077. Not run on it: the
+bus plan self-test, and a sign-off with ``--record``.
+
+Run on the build of 32565ef: the whole of ``make signoff`` in a fresh clone whose
 ``build/`` began empty at commit 6fc4eed, resumed at later commits with every stage kept only
 while its inputs' content was unchanged, so its databases are those of
 commit 32565ef: both levels to GDS, full sign-off of each (PASS), flat

@@ -4,11 +4,11 @@ Anser-CMP is a four-slice FP32 line compressor for a GPU's L2 write-back path, b
 
 ![Routed top: M4 to M7 wires over the four slices and the column](runs/anser_top_route.png)
 
-The picture is the final top of the clean build of commit 32565ef (`make top-route-picture`), north up, with its M4 to M7 wires: the four slices, the column between them with the metadata memories in its middle band, and the ports on the north and south edges. The routed slice of the same build is drawn in runs/anser_slice_route.png: its cells, its M2 and M3 wires, and its M4 to M6 wires, side by side.
+The picture is the final top of the release build (`make top-route-picture`), north up, with its M4 to M7 wires: the four slices, the column between them with the metadata memories in its middle band, and the ports on the north and south edges. The routed slice of the same build is drawn in runs/anser_slice_route.png: its cells, its M2 and M3 wires, and its M4 to M6 wires, side by side.
 
 ## Status
 
-Both levels are signed off on one clean build by `make signoff`, run in a fresh clone whose `build/` began empty at commit 6fc4eed and was resumed at later commits, every stage kept only while its inputs' content was unchanged, so its databases are those of commit 32565ef (runs/anser_bus_plan.rst). `make signoff` ended in PASS: SIGNOFF PASS at the slice (28 checks) and at the top (29 checks), with `lock` compared against the locked limits; flat timing across the hierarchy meets setup and hold in both modes at both corners; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. Two slice port budgets are used beyond their figures in that flat timing while it meets: the `cfg` inputs 521 ps against 500 ps, and the `ftc_ing_credit` outputs 152 ps against 140 ps in both modes (func read 115 ps before the pin table took the clock reconvergence credit off). They stand in signoff/pending under the key `anser-cmp`, so no `signoff run --release` has been made on this build. Release 1.0 remains the databases of the earlier clean build of commit a5cf432 (runs/anser_closure.rst), on which `signoff run --release` passed at both levels while signoff/pending was empty, and whose bus plan check failed 11 of 128 checks; the build of 32565ef fixes those misses at their causes, and every figure below is its own.
+Release 1.0 is commit 2f64077. On it, `make signoff` in a fresh clone whose `build/` began empty at commit 71bab99, and was resumed at later commits with every stage kept only while its inputs' content was unchanged, ended in PASS: SIGNOFF PASS at the slice (28 checks) and at the top (29 checks), where `lock` had nothing to compare, since the clone has no locked limits beside it; flat timing across the hierarchy meets setup and hold in both modes at both corners, with every slice port group within its budget; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. `signoff run --release` then passed at both levels on the same databases from a checkout of the same commit beside the locked limits, with `lock` compared and signoff/pending empty (runs/anser_bus_plan.rst, sections *Build of the budget moves* and *Release 1.0*). Every figure below is from this build. Its netlists and sign-off figures equal those of the earlier clean build of commit 32565ef, whose flat timing had used two slice port budgets beyond their figures; the release build carries the moved budgets. The first release candidate, the clean build of commit a5cf432 (runs/anser_closure.rst), is superseded: its bus plan check failed 11 of 128 checks.
 
 The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), and the top 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
 
@@ -30,26 +30,26 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | `signoff run --only mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (27,848 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-All figures come from the clean build of commit 32565ef: the sign-off runs of its `make signoff`, the top's recorded in runs/signoff.csv by a second run with `--record` on the same databases (the slice's rows come from its `--record` run on the same slice databases), `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks of `make signoff`. `make ci` passed (exit status 0) on commits 8632c76, 81d4fe2, 3c5ae22, 73da26a and 171af30 in clean clones with an empty HOME. `make handoff` built every view of both levels from the databases of 32565ef, as it had from the release build's (runs/anser_bus_plan.rst and runs/anser_closure.rst, sections *Hand-off views*).
+All figures come from the release build: the sign-off runs of its `make signoff` and the `--release` runs, `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks of `make signoff`. The rows of runs/signoff.csv were recorded with `--record` on the builds of 32565ef (top) and a658bad (slice), whose figures these repeat, and the `record` check passed at both levels of the release. `make ci` passed (exit status 0) on commits 8632c76, 81d4fe2, 3c5ae22, 73da26a, 171af30 and 2f64077 in clean clones with an empty HOME. `make handoff` built every view of both levels from the release build's databases (runs/anser_bus_plan.rst, section *Release 1.0*).
 
 Closed:
-- One `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check; on the build of 32565ef it ended in PASS. No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (44 pins on this build, 34 of them given an HB1xp67, the rest having one).
-- The bus plan check (`make bus-plan`) holds the routed top and the final slice to the plan's table bus by bus: stations, feedthroughs per instance, layers and pins, repeater count, spacing and end cells. It passes all 132 checks on the build of 32565ef. The causes of the release build's 11 misses are fixed in the flow: the slice's repeater strips are released after global placement, each feedthrough wire's end cells are fixed on the band site nearest their pin, and the top blocks M7 over the slices (runs/anser_bus_plan.rst). Its self-test edits the databases in 34 ways and misses none.
+- Release 1.0: one `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check; on commit 2f64077 it ended in PASS, and `signoff run --release` passed at both levels. No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (44 pins on the release build, 34 of them given an HB1xp67, the rest having one).
+- The bus plan check (`make bus-plan`) holds the routed top and the final slice to the plan's table bus by bus: stations, feedthroughs per instance, layers and pins, repeater count, spacing and end cells. It passes all 132 checks on the release build. The causes of the 11 misses on the build of a5cf432 are fixed in the flow: the slice's repeater strips are released after global placement, each feedthrough wire's end cells are fixed on the band site nearest their pin, and the top blocks M7 over the slices (runs/anser_bus_plan.rst). Its self-test edits the databases in 34 ways and misses none.
 - The testbench passes at both levels, with coverage and mutant bars met. It checks the exact edge at which the L2 ports open after a core reset, and the four-state run drives every input X wherever the specification says it is not sampled, on the RTL and on the top's logic mapped to gates (doc/testplan.rst).
 - The slice passes sign-off: routing, DRC, LVS, electrical, timing in both modes at the slow and fast corners, equivalence, gate-level simulation, crossings, power, IR drop and placement. Its corridor bands are fed by M6 pairs, and a third M5 pair crosses each compressed register file.
 - The top passes the same checks with the slices' views and layouts, at setup +9.0 ps and hold +4.6 ps, with no slew or capacitance violator. Its setup miss after the repair rounds (-6.1 ps at sign-off, at a column clock gate's enable from `l2b_valid`) is closed by the closing ECO, which sizes the cells of the failing paths on the routed parasitics; clocking the gates later was tried and given up, since one buffer took hold into their registers below zero.
 - Every ECO route ends in its first try with no markers. The pin-access stops (DRT-1231) came from the incremental router's box edges cutting a wire's end off from its pin's access points; the flow drops such wires before each ECO route.
 - The repair rounds list violators with the worst-pins form and split slew and capacitance violators' loads on the extraction. Their incremental global route may pass a congested north band, which had stopped round 2.
-- Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included, and the four joined buses hold on it. The slice port budgets moved from commit a7ed71c (`ftc_ing` 440 ps, scan inputs 720 ps and 4,220 ps) cover flat timing of the build of 32565ef (399 ps, 703 ps and 4,196 ps).
-- The global route's estimate of the worst path lies 11.0 ps from the extraction of the detailed route on the build of 32565ef (-148.8 ps against -159.8 ps), inside the goal of about 20 ps (33.3 ps on the release build).
+- Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included, and the four joined buses hold on it. The slice port budgets moved from commit a7ed71c (`ftc_ing` 440 ps, scan inputs 720 ps and 4,220 ps) cover flat timing of the release build (399 ps, 703 ps and 4,196 ps), and so do the `cfg` inputs (521 of 540 ps) and the `ftc_ing_credit` output (152 of 170 ps) in both modes. Flat timing builds its pin table with the clock reconvergence credit off, since a pin's required time had kept another path's credit and read the credit outputs 36 ps low in func (doc/design_review.rst, row E1).
+- The global route's estimate of the worst path lies 11.0 ps from the extraction of the detailed route on the release build (-148.8 ps against -159.8 ps), inside the goal of about 20 ps (33.3 ps on the build of a5cf432).
 - The own IR measure counts power as sign-off does and reads sign-off's drop to within 0.005 points at both levels. The metadata controller's look-ahead set read is checked by an assertion over the ten bench runs (`make lookahead`).
 
 Open:
-- Two slice port budgets are used beyond their figures in flat timing of the build of 32565ef, which meets: the `cfg` inputs 521 ps against 500 ps at `u_slice0` in both modes, and the `ftc_ing_credit` output 151.7 ps against 140 ps. Flat timing had read the latter as 115 ps in func, because its pin table kept the clock reconvergence credit of the core reset's path into the same dispatcher flops; it now builds that table with the credit off (doc/design_review.rst, rows D6 and E1). From commits 71bab99 and f6a82f4 the budgets are 540 ps and 170 ps in both modes (doc/plan.rst, section *Rebuilt budgets*), which needs a new slice and top build. A `make signoff` of these changes runs in a fresh clone (runs/anser_bus_plan.rst, section *Build of the budget moves*). The row stands in signoff/pending (`anser-cmp:port-budgets`). Until it is closed no `--release` run has been made on the build of 32565ef, and release 1.0 stays at the databases of a5cf432.
 - The slice's bus inputs are timed with a BUFx4 drive, where flat timing read slews of up to 287 ps just inside them; flat timing times them at their real slews. The control and scan inputs take an HB1xp67 for setup, and the slice's views hold the top to that slew at the timed ones.
-- The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 390 ps of the 410 ps budget on this build.
-- The repair rounds judge the nets that they touch on placement estimates, which read about 31 ps better than the extraction of their route on this build (+3.5 ps against -27.6 ps after round 2); the closing ECO's sizing on the extraction takes up what is left, but cannot add buffers once a cell has changed in its session (EST-0104). The repair rounds judge only func at SS and FF, and from the second round on repair setup without buffering, to avoid RSZ-0074. The slice's ECO stage makes one round of swaps in one session, which can read setup too well on nets that it touched; sign-off extracts afresh.
-- The repair rounds' routes are slow where their split buffers stand in the column's north band (2,941 s for round 1 on this build). A stopped build resumes after the last finished round (a note per round with the stage key's hash, `flow/anser_top/eco_rounds.sh`), and runs a round again when its database or parasitics are gone. The resume was tried with stand-in tools only, not on a real stop.
+- The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 390 ps of the 410 ps budget on the release build.
+- The repair rounds judge the nets that they touch on placement estimates, which read about 31 ps better than the extraction of their route on the release build (+3.5 ps against -27.6 ps after round 2); the closing ECO's sizing on the extraction takes up what is left, but cannot add buffers once a cell has changed in its session (EST-0104). The repair rounds judge only func at SS and FF, and from the second round on repair setup without buffering, to avoid RSZ-0074. The slice's ECO stage makes one round of swaps in one session, which can read setup too well on nets that it touched; sign-off extracts afresh.
+- The repair rounds' routes are slow where their split buffers stand in the column's north band (2,561 s for round 1's route on the release build). A stopped build resumes after the last finished round (a note per round with the stage key's hash, `flow/anser_top/eco_rounds.sh`), and runs a round again when its database or parasitics are gone. The resume was tried with stand-in tools only, not on a real stop.
+- The closing ECO's stage key hashes the slice's parasitics file whole, and its header carries the date of extraction, so any rebuild of the slice's final stage reruns the top's closing ECO (about 53 minutes) even when the parasitics are unchanged. The slice's GDS of the release build also differs from that of 32565ef in 744 bytes of 46.6 MB, with the same layout figures, and the top's GDS merge counts that as a change.
 - Repeated code not yet merged: the swap-file writing in the threshold and hold planners (flow/lib/eco.tcl), the re-reading of constraints on the parasitics, written out in six stages. Each of these files is in a stage key of the build, so merging them rebuilds from that stage.
 - Known weaknesses of the tests: two slice mutants survive that no port-level test can show (`egr_bytes` while `egr_valid` is low, and a compressed-buffer read on a raw beat, whose data is never used; doc/testplan.rst); the look-ahead assertion is bound into the RTL outside sign-off, is absent from the mutant and gate-level runs, and compares the read with the set's own flops; an X on `md_req_ready`, `md_rsp_valid` or `ahb_htrans` where the block samples it fails only the gate-mapped form of the four-state run; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack. The `hresetn` release is taken as asynchronous and not timed against `hclk` (doc/integration.rst).
 
