@@ -643,7 +643,9 @@ again. ``make handoff`` built both hand-off folders from these databases
 (101 MB for the slice and 329 MB for the top), and ``make
 top-route-picture`` and the slice's picture came out byte-identical to the
 committed ones. ``make ci`` passed (exit status 0) in a clean clone of
-2f64077 with an empty HOME.
+2f64077 with an empty HOME, and the bus plan self-test
+(``tests/busplan/run.sh``) on the release build's final databases missed
+none of its 34 expectations.
 
 What was run and what was not
 -----------------------------
@@ -651,8 +653,9 @@ What was run and what was not
 Run on the release build: ``make signoff`` in a fresh clone whose
 ``build/`` began empty at commit 71bab99, resumed at commits 4b815e6,
 a15cdd2, f659b81 and 2f64077 (PASS); ``signoff run --release`` at both
-levels (PASS); ``make handoff``; ``make ci`` on 2f64077. Not run on it: the
-bus plan self-test, and a sign-off with ``--record``.
+levels (PASS); ``make handoff``; ``make ci`` on 2f64077 and on f95335e
+(exit status 0 each); the bus plan self-test on its final databases (0 of
+34 expectations missed). Not run on it: a sign-off with ``--record``.
 
 Run on the build of 32565ef: the whole of ``make signoff`` in a fresh clone whose
 ``build/`` began empty at commit 6fc4eed, resumed at later commits with every stage kept only
