@@ -33,7 +33,7 @@ The RTL is frozen from commit a206f77 (the metadata controller's set read), toge
 All figures come from the release build: the sign-off runs of its `make signoff` and the `--release` runs, `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks of `make signoff`. The rows of runs/signoff.csv were recorded with `--record` on the builds of 32565ef (top) and a658bad (slice), whose figures these repeat, and the `record` check passed at both levels of the release. `make ci` passed (exit status 0) on commits 8632c76, 81d4fe2, 3c5ae22, 73da26a, 171af30, 2f64077 and f95335e in clean clones with an empty HOME. `make handoff` built every view of both levels from the release build's databases (runs/anser_bus_plan.rst, section *Release 1.0*).
 
 Closed:
-- Release 1.0: one `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check; on commit 2f64077 it ended in PASS, and `signoff run --release` passed at both levels. No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (44 pins on the release build, 34 of them given an HB1xp67, the rest having one).
+- One `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check (release 1.0 above). No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (44 pins on the release build, 34 of them given an HB1xp67, the rest having one).
 - The bus plan check (`make bus-plan`) holds the routed top and the final slice to the plan's table bus by bus: stations, feedthroughs per instance, layers and pins, repeater count, spacing and end cells. It passes all 132 checks on the release build. The causes of the 11 misses on the build of a5cf432 are fixed in the flow: the slice's repeater strips are released after global placement, each feedthrough wire's end cells are fixed on the band site nearest their pin, and the top blocks M7 over the slices (runs/anser_bus_plan.rst). Its self-test edits the databases in 34 ways and misses none on the release build.
 - The testbench passes at both levels, with coverage and mutant bars met. It checks the exact edge at which the L2 ports open after a core reset, and the four-state run drives every input X wherever the specification says it is not sampled, on the RTL and on the top's logic mapped to gates (doc/testplan.rst).
 - The slice passes sign-off: routing, DRC, LVS, electrical, timing in both modes at the slow and fast corners, equivalence, gate-level simulation, crossings, power, IR drop and placement. Its corridor bands are fed by M6 pairs, and a third M5 pair crosses each compressed register file.
