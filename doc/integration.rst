@@ -363,49 +363,29 @@ clock pins, like every input, from a ``BUFx4_ASAP7_75t_R``.
 Resets
 ------
 
+The interface specification gives what each reset does, its minimum width,
+its release and how ``test_mode`` holds it off (*Clocks and resets*, *Core
+reset*, *Register block reset*, *Test mode*). The block's SDC times the reset
+pins as follows.
+
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Assertion
-     - Release
      - Timing in the block's SDC
-   * - ``core_rst_n``, active low
-     - asynchronous, at least 8 ns low
-     - synchronized inside in two ``core_clk`` stages
+   * - ``core_rst_n``
      - at most 1.0 ns from the pin to the synchronizer, no hold check
-   * - ``hresetn`` (AHB-Lite HRESETn), active low
-     - synchronous to ``hclk``
-     - synchronous to ``hclk``
+   * - ``hresetn`` (AHB-Lite HRESETn)
      - at most 2.0 ns from the pin to the register block, no hold check
 
-A core reset alone returns every core-domain register to its reset value,
-empties the metadata cache (size codes not yet flushed are lost) and ends
-every transfer on the L2, fabric and metadata ports. You must reset the L2,
-fabric and metadata partners together with ``core_rst_n``, because neither
-side completes a transfer cut by it. After the release the block clears its
-256 tag rows with ``l2a_ready`` and ``l2b_ready`` low, so the first line is
-accepted no earlier than 258 ``core_clk`` cycles after ``core_rst_n`` rises.
-The register block keeps working. ``ID`` and ``HSTAT`` answer normally, and an
-access to a core-domain register gets an ERROR response until
-``HSTAT.CORE_READY`` is 1 again, at most two ``core_clk`` cycles plus three
-``hclk`` cycles after the release. Software should poll ``HSTAT`` before it
-touches the core registers again.
-
-A register block reset alone holds ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at
-0 while ``hresetn`` is low, and accepts no transfer. It changes no
-core-domain register and does not stop traffic. An access in progress when
-``hresetn`` falls is abandoned, and a write then crossing to the core either
-takes effect with the written value or not at all. A transfer whose address
-phase lies in the first ``hclk`` cycle after the release is served.
+You must reset the L2, fabric and metadata partners from the same
+``core_rst_n``, as *Clocks and resets* requires. After a core reset, software
+should poll ``HSTAT`` until ``CORE_READY`` is 1 before it touches the core
+registers again.
 
 The block's constraints take ``hresetn`` as an asynchronous input, so its
 sign-off does not time the release against ``hclk``. Release it from a
 register on ``hclk`` and close that path in your own flat timing.
-
-``test_mode`` at 1 holds both resets inactive. It must be 0 in functional
-operation, together with ``scan_en``. The interface specification gives the
-full behaviour of each reset (*Core reset*, *Register block reset*).
 
 Port budgets
 ------------

@@ -13,28 +13,40 @@ written so that you can build a checking model of the block from it alone.
 Clocks and resets
 -----------------
 
-=============  =========  ==========================================================
-Port           Period     Use
-=============  =========  ==========================================================
-``core_clk``   1.0 ns     L2, fabric and metadata ports, and all datapath logic
-``hclk``       2.0 ns     AHB-Lite port, asynchronous to ``core_clk``
-=============  =========  ==========================================================
+=============  ================  ==================================================
+Port           Period            Use
+=============  ================  ==================================================
+``core_clk``   1.0 ns            L2, fabric and metadata ports, and all datapath
+                                 logic
+``hclk``       2.0 ns or longer  AHB-Lite port, asynchronous to ``core_clk``
+=============  ================  ==================================================
 
-``core_rst_n`` is active low and asynchronous. The block asserts its internal
-reset as soon as ``core_rst_n`` falls, and every core output named below is low
-from the first rising edge of ``core_clk`` after the fall. The release is
-synchronized in two ``core_clk`` stages. Hold ``core_rst_n`` low for at least 8
-ns, which is four ``hclk`` periods, so that the register block sees every core
-reset.
+The register block's bounds below are given in clock cycles, and they hold at
+every ``hclk`` period of 2.0 ns or longer.
+
+``core_rst_n`` is active low and asynchronous. Its fall clears the reset
+synchronizer at once. The other core-domain registers take the reset at a
+``core_clk`` edge through the reset tree, which is timed to one core period,
+so a fall shortly before an edge reaches them only at the next edge. Every core
+output named below is therefore low from the second rising edge of
+``core_clk`` after the fall, and a transfer can still be handshaken at the
+first two edges. These edges count from the fall's arrival at the
+synchronizer, which the constraints allow up to 1.0 ns after the pin, so
+counted from the pin the outputs are low from the third edge at the latest.
+The release is synchronized in two ``core_clk`` stages. The
+register block sees the core reset through a two-flop synchronizer on
+``hclk``, so hold ``core_rst_n`` low for at least four ``hclk`` periods (8 ns
+at 2.0 ns).
 
 ``hresetn`` is the AHB-Lite HRESETn. It must be asserted and released
 synchronously to ``hclk``. It resets the register block alone.
 
-The L2, fabric and metadata partners are reset together with the core domain.
-A core reset therefore ends every transfer on those ports on both sides. A line
-that was partly transferred on an L2 port, a fabric line that was partly sent,
-and a metadata request or response that was in flight are all dropped, and
-neither side completes them after the reset.
+The L2, fabric and metadata partners are reset from the same pin as the core
+domain. A core reset therefore ends every transfer on those ports on both
+sides. A line that was partly transferred on an L2 port, a fabric line that was
+partly sent, and a metadata request or response that was in flight are all
+dropped, and neither side completes them after the reset. The same holds for a
+transfer handshaken at the first two edges after the fall.
 
 Core reset
 ~~~~~~~~~~
@@ -61,15 +73,19 @@ core-domain register completes with an ERROR response from the moment the
 register block sees the reset until ``HSTAT.CORE_READY`` is 1 again.
 ``CORE_READY`` falls at most three ``hclk`` cycles after ``core_rst_n`` falls,
 and rises at most two ``core_clk`` cycles plus three ``hclk`` cycles after
-``core_rst_n`` rises. The first access after ``CORE_READY`` reads 1 is served
-normally.
+``core_rst_n`` rises. A read of ``HSTAT`` returns ``CORE_READY`` as it was at
+the end of the read's address phase. The first access after ``CORE_READY``
+reads 1 is served normally.
 
 Register block reset
 ~~~~~~~~~~~~~~~~~~~~
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and the
-register block accepts no transfer. A transfer whose address phase is in the
-first ``hclk`` cycle after ``hresetn`` rises is accepted and served.
+From the first ``hclk`` edge at which ``hresetn`` is low until it rises,
+``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and the register block accepts no
+transfer. The reset is synchronous, so before that edge an access that it cuts
+can still show ``ahb_hreadyout`` at 0 or ``ahb_hresp`` at 1. A transfer whose
+address phase is in the first ``hclk`` cycle after ``hresetn`` rises is
+accepted and served.
 
 An ``hresetn`` alone changes no core-domain register and does not stop traffic.
 The only copy of each control register is in the core domain, so readback after
@@ -116,12 +132,23 @@ ignored. The beats of one line may be separated by idle cycles.
 
 Each port can sustain one beat per cycle, and the two ports together one line
 per cycle, when the lines compress to 64 bytes or less and the metadata cache
-hits. ``ready`` is low while the core is in reset or clearing its tags, while no
-enabled slice can take a new line, and while the block is stalled by the fabric
-or metadata ports. When ``CTRL.SLICE_EN`` is 0 no line is accepted.
+hits. ``ready`` is low while the core is in reset or clearing its tags. Once a
+first beat is accepted, ``ready`` stays 1 until the line's second beat is
+accepted. For a first beat, ``ready`` is low while no enabled slice can take a
+new line and while the block is stalled by the fabric or metadata ports. It is
+also low on the port served last while the other port is waiting. When only
+one new line can be accepted, ``ready`` is 1 on one port at most. A port that
+is waiting alone gets it at the next edge, so its line can be accepted from
+the second edge after the one at which it started waiting. Otherwise the port
+not served last has it. When
+``CTRL.SLICE_EN`` is 0 no line is accepted.
 
 Order and fairness
 ~~~~~~~~~~~~~~~~~~
+
+A port is waiting after an edge at which it presented a first beat that was
+not accepted. Because ``ready`` does not depend on ``valid`` in the same cycle,
+a port that raises ``valid`` is not yet waiting in that cycle.
 
 Lines leave on the fabric port in the order in which their first beats were
 accepted. When the first beats of a line on each port are accepted at the same
@@ -281,23 +308,27 @@ Flush and invalidate
 A flush writes back every dirty word, in order of set and then way, and marks it
 clean. The words stay valid. An invalidate marks every way invalid and clean
 without writing anything back, so dirty codes are lost. Writing both command
-bits flushes first and then invalidates. While a command runs,
-``STATUS.CMD_BUSY`` is 1 and updates wait. A command takes effect after every
-update that was posted before the core received it. Relative to lines in flight
-when the command is written, the point at which it takes effect is free, so
-software that needs a complete image flushes after the traffic has ended.
+bits flushes first and then invalidates. ``STATUS.CMD_BUSY`` is 1 from the
+``CMD`` write until the command has finished, including its wait for earlier
+updates, and new updates wait while it is 1. A command takes effect after
+every update that was posted before the core received it. Updates of lines
+accepted after the ``CMD`` write has completed on the AHB port come after the
+command. For lines in flight when the command is written, the point at which
+it takes effect is free, so software that needs a complete image flushes after
+the traffic has ended.
 
 Register port
 -------------
 
 The AHB-Lite slave decodes ``ahb_haddr[11:2]`` when ``ahb_hsel`` is 1,
 ``ahb_htrans`` is NONSEQ or SEQ and ``ahb_hready`` is 1. Only word accesses
-(``ahb_hsize`` = 2) are supported. Any other size gets an ERROR response and has
-no effect. IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response is
-the usual two cycles, the first with ``ahb_hreadyout`` low. Accesses to the
-hclk-domain registers have no wait states. Accesses to core-domain registers
-cross to ``core_clk`` and have wait states, at most twelve ``hclk`` cycles. An
-address that names no register reads 0 and ignores writes.
+(``ahb_hsize`` = 2) are supported. Any other size, at any address, gets an
+ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY.
+An ERROR response is the usual two cycles, the first with ``ahb_hreadyout``
+low. Accesses to the hclk-domain registers have no wait states. Accesses to
+core-domain registers cross to ``core_clk`` and have wait states, at most
+twelve ``hclk`` cycles. An address that names no register reads 0 and ignores
+writes, with no wait states, also during a core reset.
 
 =======  ==============  ======  =====  =======================================
 Offset   Name            Domain  Type   Contents
@@ -318,10 +349,15 @@ Offset   Name            Domain  Type   Contents
 0x030    ``MD_WBACKS``   core    RO     dirty words written back
 =======  ==============  ======  =====  =======================================
 
-Bits not listed read 0 and ignore writes. Counters count at the edge of the
-event, wrap at 2^32 and are cleared only by a core reset. A line is counted in
-``LINES`` and ``RAW_LINES`` when its last fabric beat is accepted. A ``CMD``
-write while ``CMD_BUSY`` or ``INIT_BUSY`` is 1 is ignored.
+Bits not listed read 0 and ignore writes. ``INIT_BUSY`` is 1 from a core
+reset until the tags are cleared. It falls at edge 258, with the edges counted
+as in `Core reset`_, two edges before the L2 ports open. A ``CMD`` write while
+``CMD_BUSY`` or ``INIT_BUSY`` is 1 is ignored.
+
+Counters count at the edge of the event, wrap at 2^32 and are cleared only by a
+core reset. A line is counted in ``LINES`` and ``RAW_LINES`` when its last
+fabric beat is accepted. An update that waits for its word's fill counts as a
+hit, so ``MD_MISSES`` equals the number of metadata reads.
 
 ``SLICE_EN`` selects the slices that new lines may be assigned to. A line whose
 first beat is accepted after the write has completed on the AHB port uses the
@@ -389,8 +425,10 @@ same line address on both L2 ports                      both lines are sent, in 
 two updates of one metadata word                        applied in fabric order; a hit in the word of the previous
                                                         update is merged
 a fill and an update of one word                        the update waits for the fill and is applied to the filled word
-flush or invalidate during traffic                      updates posted before the command are included; the point in
-                                                        the traffic is free; L2 and fabric traffic continue
+flush or invalidate during traffic                      updates posted before the command are included; updates of
+                                                        lines accepted after the CMD write completes come after it;
+                                                        the point is free for lines in flight; L2 and fabric traffic
+                                                        wait while the command runs and then go on
 AHB access to a core register during a core reset       ERROR, no effect
 AHB access in the first cycle after CORE_READY rises    served normally
 AHB access in the first cycle after hresetn rises       served normally

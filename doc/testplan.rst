@@ -51,7 +51,9 @@ The scoreboard checks the following in every cycle of every run:
 * Fabric and metadata outputs hold while stalled, and metadata requests match
   the model's in order.
 * Neither port gets two lines while the other waits.
-* Core outputs are low in a core reset.
+* Core outputs are low in a core reset, from the first edge after the fall.
+  This is one edge earlier than the specification allows, and it holds in
+  simulation because the reset reaches every register at the first edge.
 * After every release of ``core_rst_n``, no port is ready up to edge 259, port B
   is ready at edge 260, and port A is ready at edge 260 unless port B waited at
   edge 259. The ``core_reset`` run meets both cases.
