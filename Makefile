@@ -230,7 +230,7 @@ bus-plan: $(TOP)/final.odb $(SLICE)/final.odb
 signoff:
 	BUILD=$(BUILD) MAKE="$(MAKE)" bash scripts/signoff.sh
 
-.PHONY: ci ci-bench ci-early fourstate lookahead docs scan-slice scan-top flat-timing measure-slice measure-top
+.PHONY: ci ci-bench ci-early fourstate lookahead port-budgets-selftest docs scan-slice scan-top flat-timing measure-slice measure-top
 
 # Targets that sign-off does not measure. The slice's utilization target
 # holds for the placed slice, before the tree and repair add their cells.
@@ -268,6 +268,9 @@ fourstate:
 lookahead:
 	BUILD_DIR=$(BUILD)/tb bash tests/lookahead/run.sh
 
+port-budgets-selftest:
+	bash tests/port_budgets/run.sh
+
 ci-early: $(SLICE)/global.odb $(BUILD)/anser_top/synth.v
 	signoff run signoff/anser_slice.toml --early $(SLICE)/global.odb --out $(BUILD)/signoff/ci_early_slice
 	signoff run signoff/anser_top.toml --early $(BUILD)/anser_top/synth.v --out $(BUILD)/signoff/ci_early_top
@@ -276,4 +279,4 @@ ci-bench:
 	signoff run signoff/anser_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice
 	signoff run signoff/anser_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 
-ci: docs ci-bench fourstate lookahead ci-slice-place ci-top-place ci-early
+ci: docs ci-bench fourstate lookahead port-budgets-selftest ci-slice-place ci-top-place ci-early

@@ -161,12 +161,11 @@ def main():
         early_values = [value for value in early_values if value is not None]
         new_min = min(early_values) if early_values else None
         # compare in whole picoseconds, as the table prints them
-        if group in CONSTANT:
-            pass
-        elif new_max is not None and round(new_max) > round(budget[1] * 1000.0):
-            exceeded.append(f"{group} late {format_ns(new_max)} ns over {budget[1]:.3f} ns")
-        if new_min is not None and round(new_min) < round(budget[0] * 1000.0):
-            exceeded.append(f"{group} early {format_ns(new_min)} ns under {budget[0]:.3f} ns")
+        if group not in CONSTANT:
+            if new_max is not None and round(new_max) > round(budget[1] * 1000.0):
+                exceeded.append(f"{group} late {format_ns(new_max)} ns over {budget[1]:.3f} ns")
+            if new_min is not None and round(new_min) < round(budget[0] * 1000.0):
+                exceeded.append(f"{group} early {format_ns(new_min)} ns under {budget[0]:.3f} ns")
         lines.append([group, direction, f"{budget[1]:.3f}", format_ns(new_max), worst_at,
                       *[format_ns(value) for value in per_slice], f"{budget[0]:.3f}", format_ns(new_min)])
 
@@ -177,7 +176,8 @@ def main():
         print("  ".join(str(text).ljust(width) for text, width in zip(line, widths)))
     print("scan_en and test_mode are constant in the slice's modes, so their figures are not judged")
     if exceeded:
-        print("flat timing uses more than the budget: " + "; ".join(exceeded))
+        print("port budgets: ERROR: flat timing uses more than the budget: " + "; ".join(exceeded),
+              file=sys.stderr)
     else:
         print("every timed group stays within its budget")
 
@@ -185,7 +185,7 @@ def main():
     # bus must leave room for both slices' inside times and the channel
     if arguments.mode != "func":
         print("joined buses are checked in func, since shift times the same paths at a longer period")
-        return
+        sys.exit(1 if exceeded else 0)
     arrivals = {row["pin"]: number(row["arrival_max"]) for row in late_rows}
     period = float(late_rows[0]["period_ps"])
     short = []
@@ -214,8 +214,10 @@ def main():
             short.append(f"{driver_group} to {receiver_group} short by {need - output - input_:.1f} ps")
     if short:
         print("port budgets: ERROR: joined budgets overlap: " + "; ".join(short), file=sys.stderr)
+    else:
+        print("every joined bus leaves room for both slices")
+    if exceeded or short:
         sys.exit(1)
-    print("every joined bus leaves room for both slices")
 
 
 if __name__ == "__main__":
