@@ -82,7 +82,9 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=md_rate",
+      "+test=ahb_cut"
     ],
     "timescale": "1ns/1ps"
   },

@@ -42,6 +42,14 @@ Run               Cases
 ``registers``     reset values, write masks, unmapped addresses and sizes, IDLE
                   and BUSY, ``SLICE_EN``, ``COMPRESS_EN``, error bits and ``CMD``
 ``random``        random lines, gaps and stalls
+``md_rate``       lines accepted per 1,000 cycles on metadata hits, at least
+                  950 with no metadata request in the window, for two words of
+                  one bank taken in turn, two sequential streams, one stream at
+                  line steps of 2, 4 and 8, and random lines over 128 words
+``ahb_cut``       ``hresetn`` of 1 to 3 cycles cutting a write to ``CTRL``,
+                  ``STATUS`` or ``CMD`` after each of edges 0 to 11 of its data
+                  phase, with other ``HWDATA`` during the reset, and the
+                  register read in the first cycle after it
 ================  ===============================================================
 
 The scoreboard checks the following in every cycle of every run:
@@ -156,7 +164,8 @@ Other runs
 ----------
 
 ``make lookahead`` binds an assertion into the metadata controller, outside
-sign-off, and checks over all ten runs that the look-ahead set read equals the
-set's own flops whenever a victim choice or a flush scan uses it.
+sign-off, and checks over every run of the testbench that the look-ahead set
+read equals the set's own flops whenever a victim choice or a flush scan uses
+it.
 ``make scan-slice`` and ``make scan-top`` shift a walking one, a walking zero
 and random bits through every scan chain of the final netlists.

@@ -49,13 +49,24 @@ module anser_ahb_master
     #0.1;
   endtask
 
+  // HWDATA of the master's own reset state, used when reset_wdata_on is 1
+  bit reset_wdata_on = 1'b0;
+  logic [31:0] reset_wdata = '0;
+
   task automatic drive_idle();
+    logic [31:0] random_wdata;
     hsel = 1'b0;
     htrans = IDLE;
     hwrite = 1'b0;
     haddr = 12'($urandom());
-    hwdata = $urandom();
+    random_wdata = $urandom();
+    hwdata = (reset_wdata_on && !hresetn) ? reset_wdata : random_wdata;
   endtask
+
+  // Enter the master's reset state as soon as hresetn falls
+  always @(negedge hresetn) begin
+    if (reset_wdata_on) drive_idle();
+  end
 
   // request handed to the transfer process
   bit request = 1'b0;

@@ -598,12 +598,15 @@ module anser_tb;
   int ahb_pulse_delay = 0;
   int ahb_pulse_width = 3;
 
+  // An offset of 0.2 ns asserts hresetn after the master has driven the data phase of that edge
+  real ahb_pulse_offset = 0.1;
+
   initial begin : ahb_pulser
     forever begin
       wait (ahb_pulse_request);
       @(posedge hclk);
       repeat (ahb_pulse_delay) @(posedge hclk);
-      #0.1;
+      #(ahb_pulse_offset);
       ahb_reset_pulse(ahb_pulse_width);
       ahb_pulse_request = 1'b0;
     end
@@ -1634,6 +1637,395 @@ module anser_tb;
     final_checks();
   endtask
 
+  // Lines of at most 64 packed bytes, reused by the rate cases
+  line_t rate_lines [256];
+
+  // consecutive fabric lines in one metadata word
+  int unsigned same_word_lines = 0;
+  logic [35:0] last_fabric_word = '1;
+
+  always @(posedge core_clk) begin
+    if (fab_valid && fab_ready && fab_last) begin
+      if (fab_addr[40:5] == last_fabric_word) same_word_lines++;
+      last_fabric_word = fab_addr[40:5];
+    end
+  end
+
+  // Fill every word once into an empty cache, then send the stream with line n on port n % 2 and
+  // count the lines accepted over the window
+  task automatic rate_case(string name, bit [35:0] fill_words[$], logic [40:0] stream[$], int window,
+                           bit alternate, output int rate);
+    int unsigned start_misses;
+    int unsigned start_requests;
+    int unsigned start_accepted;
+    int unsigned start_same;
+    int unsigned window_requests;
+    int unsigned accepted;
+
+    // empty the cache, then fill each word once
+    md_command(1'b0, 1'b1);
+    foreach (fill_words[j]) send(j % 2, {fill_words[j], 5'($urandom())}, rate_lines[j % 256]);
+    wait_quiet();
+    if (md_req_valid || md_rsp_ready) fail($sformatf("%s: metadata port busy before the stream", name));
+
+    // start the stream on both ports
+    start_misses = scoreboard.model.misses;
+    start_requests = scoreboard.md_requests;
+    start_same = same_word_lines;
+    start_accepted = scoreboard.lines_accepted;
+    foreach (stream[n]) send(n % 2, stream[n], rate_lines[n % 256]);
+    while (scoreboard.lines_accepted < start_accepted + 128) @(posedge core_clk);
+    #0.2;
+    if (scoreboard.md_requests != start_requests) fail($sformatf("%s: metadata requests before the window", name));
+
+    // count the lines accepted in the window
+    start_accepted = scoreboard.lines_accepted;
+    start_requests = scoreboard.md_requests;
+    cycles(window);
+    #0.2;
+    accepted = scoreboard.lines_accepted - start_accepted;
+    window_requests = scoreboard.md_requests - start_requests;
+    rate = int'(accepted) * 1000 / window;
+    progress($sformatf("%s: %0d lines accepted in %0d cycles, %0d metadata requests", name, accepted, window,
+                       window_requests));
+    $display("FIGURE %s %0d", name, rate);
+    if (!port_a.busy() || !port_b.busy()) fail($sformatf("%s: stream ran dry inside the window", name));
+    if (window_requests != 0) fail($sformatf("%s: %0d metadata requests inside the window", name, window_requests));
+    if (rate < 950) fail($sformatf("%s: %0d lines per 1000 cycles on metadata hits, below 950", name, rate));
+
+    // drain and check that every update hit
+    wait_quiet();
+    if (scoreboard.model.misses != start_misses) begin
+      fail($sformatf("%s: %0d metadata misses in the stream", name, scoreboard.model.misses - start_misses));
+    end
+    if (alternate && same_word_lines != start_same) begin
+      fail($sformatf("%s: %0d fabric lines in the word of the line before, so the ports did not alternate", name,
+                     same_word_lines - start_same));
+    end
+  endtask
+
+  task automatic test_md_rate();
+    // region pairs of the two sequential streams, as first line addresses
+    logic [40:0] pairs [2][2] = '{'{41'h2_1F00, 41'h2_3000}, '{41'h3_4000, 41'h3_6A00}};
+    int steps [3] = '{2, 4, 8};
+    localparam int PAIR_WINDOW = 8000;
+    localparam int WINDOW = 3000;
+    bit [35:0] words[$];
+    logic [40:0] stream[$];
+    bit [35:0] word_x;
+    bit [35:0] word_y;
+    logic [40:0] base;
+    int rate;
+    int worst;
+
+    reg_expect(REG_CTRL, CTRL_RESET, "CTRL");
+    foreach (rate_lines[i]) rate_lines[i] = one_beat_line();
+    md_memory.latency_min = 1;
+    md_memory.latency_max = 2;
+    worst = 1000;
+
+    // Both words stand in way 0 of a set that hashes to bank 0
+    progress("words in sets 0 and 5 alternating");
+    word_x = {28'h21, 8'h00};
+    word_y = {28'h35, 8'h05};
+    words = '{word_x, word_y};
+    stream.delete();
+    for (int n = 0; n < WINDOW + 1024; n++) stream.push_back({(n % 2 == 0) ? word_x : word_y, 5'(n / 2)});
+    rate_case("md_rate_alternating", words, stream, WINDOW, 1'b1, rate);
+    if (rate < worst) worst = rate;
+
+    progress("two sequential streams");
+    foreach (pairs[p]) begin
+      words.delete();
+      stream.delete();
+      for (int port = 0; port < 2; port++) begin
+        for (int j = 0; j < 64; j++) words.push_back(36'(pairs[p][port] >> 5) + 36'(j));
+      end
+      for (int n = 0; n < PAIR_WINDOW + 1024; n++) stream.push_back(pairs[p][n % 2] + 41'((n / 2) % 2048));
+      progress($sformatf("streams from lines %h and %h", pairs[p][0], pairs[p][1]));
+      rate_case($sformatf("md_rate_streams_%0d", p), words, stream, PAIR_WINDOW, 1'b1, rate);
+      if (rate < worst) worst = rate;
+    end
+
+    progress("one stream at line steps of 2, 4 and 8");
+    base = 41'h8_0000;
+    foreach (steps[s]) begin
+      words.delete();
+      stream.delete();
+      for (int j = 0; j < 512 * steps[s] / 32; j++) words.push_back(36'(base >> 5) + 36'(j));
+      for (int n = 0; n < WINDOW + 1024; n++) stream.push_back(base + 41'((n % 512) * steps[s]));
+      rate_case($sformatf("md_rate_step_%0d", steps[s]), words, stream, WINDOW, 1'b0, rate);
+      if (rate < worst) worst = rate;
+    end
+
+    progress("random lines of 128 words");
+    base = 41'h9_0000;
+    words.delete();
+    stream.delete();
+    for (int j = 0; j < 128; j++) words.push_back(36'(base >> 5) + 36'(j));
+    for (int n = 0; n < WINDOW + 1024; n++) stream.push_back(base + 41'($urandom_range(4095, 0)));
+    rate_case("md_rate_random", words, stream, WINDOW, 1'b0, rate);
+    if (rate < worst) worst = rate;
+
+    $display("FIGURE md_rate_lines_per_kcycle %0d", worst);
+    final_checks();
+  endtask
+
+  // Write to a core register with hresetn cutting into its data phase. The write starts gap hclk
+  // cycles after the previous access ended, while that access's handshake may still be returning
+  // to idle, and hresetn falls after the delay-th edge of the data phase, edge 0 ending the address
+  // phase. The master drives reset_value on HWDATA during its reset.
+  task automatic cut_write(logic [11:0] address, logic [31:0] wdata, logic [31:0] reset_value, int gap, int delay,
+                           int width, output bit abandoned);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    if (gap > 0) begin
+      repeat (gap) @(posedge hclk);
+      #0.1;
+    end
+    ahb.reset_wdata = reset_value;
+    ahb_pulse_delay = delay;
+    ahb_pulse_width = width;
+    ahb_pulse_offset = 0.2;
+    ahb_pulse_request = 1'b1;
+    ahb.transfer(1'b1, address, 3'd2, wdata, rdata, error, waits, abandoned);
+    if (!abandoned && error) fail($sformatf("write of %h to %h got ERROR before hresetn", wdata, address));
+    wait (!ahb_pulse_request);
+    ahb_pulse_offset = 0.1;
+  endtask
+
+  // Access in the first cycle after hresetn rises
+  task automatic first_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    int waits;
+    bit abandoned;
+    ahb.transfer(1'b0, address, 3'd2, '0, value, error, waits, abandoned);
+    if (error || abandoned) fail($sformatf("read of %h in the first cycle after hresetn failed", address));
+    if (waits > 12) fail($sformatf("read of %h after hresetn had %0d wait states", address, waits));
+  endtask
+
+  function automatic string cut_text(int gap, int delay, int width);
+    return $sformatf("cut by a %0d-cycle hresetn after edge %0d, %0d cycles after the previous access", width, delay,
+                     gap);
+  endfunction
+
+  // Dirty every word of the list with one line each
+  task automatic dirty_words(bit [35:0] words[$]);
+    foreach (words[j]) send(j % 2, {words[j], 5'($urandom())}, one_beat_line());
+    wait_quiet();
+  endtask
+
+  task automatic test_ahb_cut();
+    localparam int GAPS = 8;
+    localparam int CMD_GAPS = 4;
+    localparam int DELAYS = 12;
+    logic [31:0] value;
+    logic [31:0] again;
+    logic [31:0] reset_value;
+    bit abandoned;
+    bit [35:0] words[$];
+    logic [40:0] probe_addr;
+    line_t probe_line;
+    result_t probe_result;
+    int unsigned reads_before;
+    int cases;
+    int cut;
+    int took_effect;
+    int bad;
+    int width;
+    bit flushed;
+    bit invalidated;
+
+    ahb.reset_wdata_on = 1'b1;
+
+    // CTRL write of F0 over F1, with 10 or 0 on HWDATA during the reset
+    progress("CTRL writes cut by hresetn");
+    cases = 0;
+    cut = 0;
+    took_effect = 0;
+    bad = 0;
+    for (int w = 1; w <= 3; w++) begin
+      for (int gap = 0; gap < GAPS; gap++) begin
+        for (int delay = 0; delay < DELAYS; delay++) begin
+          reset_value = (cases % 2 == 0) ? 32'h10 : 32'h0;
+          reg_expect(REG_CTRL, CTRL_RESET, "CTRL before a cut write");
+          cut_write(REG_CTRL, 32'hF0, reset_value, gap, delay, w, abandoned);
+          first_read(REG_CTRL, value);
+          repeat (10) @(posedge hclk);
+          reg_read(REG_CTRL, again);
+          if (value !== 32'hF0 && value !== CTRL_RESET) begin
+            if (bad == 0) begin
+              fail($sformatf("CTRL reads %h after a write of F0 over F1 %s, with HWDATA %h during the reset, %s",
+                             value, cut_text(gap, delay, w), reset_value, "expected F0 or F1"));
+            end
+            bad++;
+          end else if (!abandoned && value !== 32'hF0) begin
+            fail($sformatf("CTRL reads %h after a write of F0 that completed before hresetn", value));
+          end
+          if (again !== value) begin
+            fail($sformatf("CTRL reads %h in the first cycle after hresetn and %h later, write of F0 %s", value,
+                           again, cut_text(gap, delay, w)));
+          end
+          if (abandoned) cut++;
+          if (again === 32'hF0) took_effect++;
+          cases++;
+          if (again !== CTRL_RESET) reg_write(REG_CTRL, CTRL_RESET);
+        end
+      end
+    end
+    ctrl_value = CTRL_RESET;
+    progress($sformatf("%0d CTRL writes, %0d cut by hresetn, %0d took effect, %0d left another value", cases, cut,
+                       took_effect, bad));
+    if (bad != 0) fail($sformatf("%0d of %0d CTRL writes cut by hresetn left a value other than F0 or F1", bad, cases));
+    if (cut == 0 || cut == cases) fail("CTRL cut sweep did not meet both completed and abandoned writes");
+
+    // STATUS write of 200 with 100 on HWDATA during the reset, both error bits set
+    progress("STATUS writes cut by hresetn");
+    cases = 0;
+    cut = 0;
+    took_effect = 0;
+    bad = 0;
+    for (int gap = 0; gap < GAPS; gap++) begin
+      for (int delay = 0; delay < DELAYS; delay++) begin
+        width = 1 + (gap + delay) % 3;
+        if (!scoreboard.l2_error[0]) send(0, 41'hF000 + 41'(cases), one_beat_line(), -1, -1, 1);
+        if (!scoreboard.l2_error[1]) send(1, 41'hF800 + 41'(cases), one_beat_line(), -1, -1, 2);
+        wait_quiet();
+        reg_expect(REG_STATUS, 32'h300, "STATUS before a cut write");
+        cut_write(REG_STATUS, 32'h200, 32'h100, gap, delay, width, abandoned);
+        first_read(REG_STATUS, value);
+        repeat (10) @(posedge hclk);
+        reg_read(REG_STATUS, again);
+        if (value !== 32'h300 && value !== 32'h100) begin
+          if (bad == 0) begin
+            fail($sformatf("STATUS reads %h after a write of 200 %s, with HWDATA 100 during the reset, %s", value,
+                           cut_text(gap, delay, width), "expected 300 or 100"));
+          end
+          bad++;
+        end else if (!abandoned && value !== 32'h100) begin
+          fail($sformatf("STATUS reads %h after a write of 200 that completed before hresetn", value));
+        end
+        if (again !== value) begin
+          fail($sformatf("STATUS reads %h in the first cycle after hresetn and %h later, write of 200 %s", value,
+                         again, cut_text(gap, delay, width)));
+        end
+        if (abandoned) cut++;
+        if (!again[9]) took_effect++;
+        cases++;
+
+        // follow the error bits as they now stand
+        scoreboard.l2_error[0] = again[8];
+        scoreboard.l2_error[1] = again[9];
+      end
+    end
+    progress($sformatf("%0d STATUS writes, %0d cut by hresetn, %0d took effect, %0d cleared L2A_ERR or read wrong",
+                       cases, cut, took_effect, bad));
+    if (bad != 0) fail($sformatf("%0d of %0d STATUS writes of 200 cut by hresetn cleared L2A_ERR or read wrong", bad,
+                                 cases));
+    if (cut == 0 || cut == cases) fail("STATUS cut sweep did not meet both completed and abandoned writes");
+    reg_write(REG_STATUS, 32'h300);
+    scoreboard.l2_error[0] = 1'b0;
+    scoreboard.l2_error[1] = 1'b0;
+
+    // CMD write of FLUSH with INVALIDATE on HWDATA during the reset, 64 dirty words, the metadata
+    // port stalled so that a flush shows as a write-back waiting on it
+    progress("CMD writes cut by hresetn");
+    md_command(1'b0, 1'b1);
+    words.delete();
+    for (int j = 0; j < 64; j++) words.push_back({28'h7A, 8'(4 * j)});
+    dirty_words(words);
+    cases = 0;
+    cut = 0;
+    took_effect = 0;
+    bad = 0;
+    for (int gap = 0; gap < CMD_GAPS; gap++) begin
+      for (int delay = 0; delay < DELAYS; delay++) begin
+        width = 1 + (gap + delay) % 3;
+        flushed = 1'b0;
+        invalidated = 1'b0;
+        md_memory.force_low = 1'b1;
+        cycles(2);
+        reg_expect(REG_STATUS, 32'h0, "STATUS before a cut CMD write");
+        cut_write(REG_CMD, 32'h1, 32'h2, gap, delay, width, abandoned);
+        first_read(REG_STATUS, value);
+        if ((value & ~32'h2) != 0) begin
+          fail($sformatf("STATUS reads %h after a CMD write of FLUSH %s", value, cut_text(gap, delay, width)));
+        end
+
+        // a flush presents its first write-back within the scan of the first sets
+        for (int i = 0; i < 300 && !md_req_valid; i++) @(posedge core_clk);
+        #0.2;
+        if (md_req_valid) begin
+          if (!md_req_write) begin
+            fail($sformatf("metadata read presented after a CMD write of FLUSH %s", cut_text(gap, delay, width)));
+          end
+          scoreboard.model.flush();
+          md_memory.force_low = 1'b0;
+          wait_status_clear(32'h2);
+          wait_quiet();
+          flushed = 1'b1;
+          took_effect++;
+        end else begin
+          reg_read(REG_STATUS, value);
+          if (value[1]) begin
+            fail($sformatf("CMD_BUSY set without a write-back after a CMD write of FLUSH %s",
+                           cut_text(gap, delay, width)));
+          end
+          md_memory.force_low = 1'b0;
+          if (!abandoned) fail("CMD write of FLUSH completed before hresetn, and no write-back followed");
+        end
+        if (abandoned) cut++;
+        cases++;
+
+        // Probe one word with the model loose, so that a miss reads as this case's fault alone
+        probe_addr = {words[cases % 64], 5'($urandom())};
+        probe_line = one_beat_line();
+        probe_result = compress_line(probe_line, 1'b1);
+        reads_before = md_memory.reads;
+        scoreboard.model.loose = 1'b1;
+        send(cases % 2, probe_addr, probe_line);
+        wait_quiet();
+        scoreboard.model.loose = 1'b0;
+        if (md_memory.reads == reads_before) begin
+          // replay the hit in the exact model, counting the update once
+          scoreboard.model.update(probe_addr, probe_result.size);
+          scoreboard.model.updates--;
+        end else begin
+          if (bad == 0) begin
+            fail($sformatf("word %h missed after a CMD write of FLUSH %s, with HWDATA 2 during the reset, %s",
+                           probe_addr[40:5], cut_text(gap, delay, width), "so the dirty words were invalidated"));
+          end
+          invalidated = 1'b1;
+          bad++;
+
+          // empty the cache on both sides and take the counters as they stand
+          scoreboard.model.loose = 1'b1;
+          md_command(1'b0, 1'b1);
+          scoreboard.model.loose = 1'b0;
+          scoreboard.model.invalidate();
+          scoreboard.model.shadow = md_image;
+          scoreboard.model.logical = md_image;
+          reg_read(REG_MD_HITS, value);
+          scoreboard.model.hits = value;
+          reg_read(REG_MD_MISSES, value);
+          scoreboard.model.misses = value;
+          reg_read(REG_MD_WBACKS, value);
+          scoreboard.model.write_backs = value;
+        end
+
+        // dirty every word again
+        if (flushed || invalidated) dirty_words(words);
+      end
+    end
+    progress($sformatf("%0d CMD writes, %0d cut by hresetn, %0d flushed, %0d invalidated", cases, cut, took_effect,
+                       bad));
+    if (bad != 0) fail($sformatf("%0d of %0d CMD writes of FLUSH cut by hresetn invalidated the cache", bad, cases));
+    if (cut == 0 || cut == cases) fail("CMD cut sweep did not meet both completed and abandoned writes");
+    ahb.reset_wdata_on = 1'b0;
+    final_checks();
+  endtask
+
   // ---------------------------------------------------------------- main
 
   task automatic finish_run();
@@ -1660,8 +2052,8 @@ module anser_tb;
   // Start the selected run after reset. Each run has its own process,
   // which keeps the generated C++ functions small enough to compile quickly.
   int selected = -1;
-  string runs [10] = '{"workload", "latency", "sizes", "order", "metadata", "backpressure", "core_reset",
-                       "ahb_reset", "registers", "random"};
+  string runs [12] = '{"workload", "latency", "sizes", "order", "metadata", "backpressure", "core_reset",
+                       "ahb_reset", "registers", "random", "md_rate", "ahb_cut"};
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1736,6 +2128,18 @@ module anser_tb;
   initial begin
     wait (selected == 9);
     test_random();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 10);
+    test_md_rate();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 11);
+    test_ahb_cut();
     finish_run();
   end
 
