@@ -48,12 +48,15 @@ or the flow step that covers the case.
        a write of one single-port bank each, so the collector falls to half the
        line rate.
      - high
-     - Banked data arrays with per-bank update queues that merge updates to a
-       queued word, dirty and pseudo-LRU bits in flops. The plan states the
-       true rate (one per cycle within a word or across banks, one per two
-       cycles at worst).
-     - ``workload`` (``FIGURE lines_per_kcycle``), ``metadata`` (strided hits
-       at the stated worst rate)
+     - Banked data arrays, dirty and pseudo-LRU bits in flops. Each bank
+       keeps its two last written words open and writes through, so a hit on
+       an open word takes one cycle, and a three-entry queue per bank absorbs
+       the extra cycle of a new word. The plan states the rates, with one
+       update per two cycles for a run of new words in one bank as the bank
+       port's limit.
+     - ``workload`` (``FIGURE lines_per_kcycle``), ``md_rate`` (alternating
+       words of one bank, two streams, strides, random hits), ``metadata``
+       (strided hits, and new words in one bank at the stated limit)
    * - R2
      - Port B sends a line's first beat, pauses, and port A sends a whole line
        meanwhile. Ordering by last beat reverses a same-address pair and can
@@ -173,8 +176,10 @@ or the flow step that covers the case.
        is written.
      - high
      - Hold registers without reset that change only while the handshake is
-       idle, and no new request until the acknowledge is idle.
-     - ``ahb_reset``
+       idle, no new request until the acknowledge is idle, and no request at
+       an edge at which ``hresetn`` is low, since the write data of a transfer
+       that it cuts is no longer the master's.
+     - ``ahb_reset``, ``ahb_cut``
    * - S5
      - After a lone reset, a register copy on one side and the core's copy can
        disagree.
@@ -349,16 +354,14 @@ follows the scale given above.
      - ``latency`` with the lines of C4 (``FIGURE latency_cycles 16`` at all
        four slice positions)
    * - C6
-     - A sequential stream of hits runs at 969 lines per 1,000 cycles, not at
+     - A sequential stream of hits ran at 969 lines per 1,000 cycles, not at
        the full rate that the plan states. Every 32 lines the first update of
-       a new word reads its bank row, and the next update finds the bank's
-       two-entry queue full for one cycle. All 91 lost cycles in a window of
-       3,000 were such stalls, which leaves 19 lines of margin to 950.
+       a new word read its bank row, and the next update found the bank's
+       two-entry queue full for one cycle.
      - low
-     - None in the RTL, because 969 meets the 950 of the requirements. The
-       plan now states the rate of a sequential stream as about 31 lines in
-       32 cycles.
-     - ``workload`` (``FIGURE lines_per_kcycle 969``)
+     - The bank queue holds three updates, so the read of a new word in
+       another bank no longer stops stage 3.
+     - ``workload`` (``FIGURE lines_per_kcycle``), ``md_rate``
    * - C7
      - The plan draws the metadata macros as one block of 50.2 x 84 um, three
        16.72 um columns side by side. Every signal pin of

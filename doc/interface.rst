@@ -132,7 +132,7 @@ ignored. The beats of one line may be separated by idle cycles.
 
 Each port can sustain one beat per cycle, and the two ports together one line
 per cycle, when the lines compress to 64 bytes or less and the metadata cache
-hits. ``ready`` is low while the core is in reset or clearing its tags. Once a
+hits at its sustained rate (*Metadata cache*). ``ready`` is low while the core is in reset or clearing its tags. Once a
 first beat is accepted, ``ready`` stays 1 until the line's second beat is
 accepted. For a first beat, ``ready`` is low while no enabled slice can take a
 new line and while the block is stalled by the fabric or metadata ports. It is
@@ -299,8 +299,13 @@ or of one line address, take effect in that order, and the later code wins for
 the same line. An update that arrives while the word's fill is outstanding
 waits for the fill and is applied after it.
 
-The cache sustains one update per cycle for hits. When updates back up, the
-block holds back fabric lines, and then the L2 ports, until they drain.
+The cache sustains one update per cycle for hits, with one exception. Way *w*
+of set *s* is kept in data bank *w* ^ *f(s)*, where *f(s)* XORs the four 2-bit
+fields of *s*, and each bank keeps its two most recently written words open. A
+hit on any other word of a bank costs that bank one extra cycle, so a run of
+hits that each open a new word of one bank is served at one every two cycles.
+When updates back up, the block holds back fabric lines, and then the L2
+ports, until they drain.
 
 Flush and invalidate
 ~~~~~~~~~~~~~~~~~~~~

@@ -224,14 +224,19 @@ set per row, and way *w* of set *s* is stored in bank *w* ^ *f(s)*, with
 *f(s)* = *s*\ [1:0] ^ *s*\ [3:2] ^ *s*\ [5:4] ^ *s*\ [7:6]. The four ways of a
 set therefore lie in four different banks, and a power-of-two stride of words
 spreads over the banks. The data macros have no write mask, so each update is
-a read-modify-write of one 64-bit word. Each bank has a short update queue, and
-an update to a word that is already queued is merged into it. The cache
-sustains one update per cycle for hits in the previous update's word or in
-another bank, and one update every two cycles for back-to-back hits on
-different words of one bank. A sequential stream, 32 lines to a word, loses
-about one cycle per word, because the first update of a new word reads its
-bank row while the bank's two-entry queue is full. It runs at about 31 lines
-in 32 cycles (969 lines per 1,000 cycles in the ``workload`` run).
+a read-modify-write of one 64-bit word. Each bank keeps its two most recently
+written words open in flops and writes every update through, so the macro is
+current whenever no read is in flight. An update to an open word is merged and
+written in one cycle. An update to another word reads its row in one cycle and
+writes it in the next, into the open word written less recently. A
+three-entry queue in front of each bank absorbs that extra cycle while
+stage 3 hands hits to the banks in order. The cache therefore sustains one
+update per cycle for hits that alternate between two words of one bank and for
+sequential and strided streams whose new words fall in another bank. A new
+word in the bank that takes every update costs one cycle, so two sequential
+streams whose current words share a bank run at about 32 lines in 33 cycles.
+A run of hits that opens a new word of one bank on every update takes two
+cycles each, which is the bank port's limit.
 
 The control registers (``CTRL``, ``STATUS``, ``CMD`` and the counters) exist
 only in the core domain. `Clocks, resets and modes`_ describes the crossing.

@@ -22,55 +22,75 @@ module anser_md_bank (
   input  logic [63:0]   ram_rdata
 );
 
-  logic [14:0]   queue_q [2];
-  logic          head_q;
+  logic [14:0]   queue_q [3];
+  logic [1:0]    head_q;
   logic [1:0]    count_q;
+  logic          push;
+  logic [2:0]    tail_sum;
+  logic [1:0]    tail;
   logic          head_valid;
   logic [7:0]    head_row;
   logic [4:0]    head_pos;
   logic [1:0]    head_code;
   logic          reading_q;
-  logic          open_valid_q;
-  logic [7:0]    open_row_q;
-  logic [63:0]   open_data_q;
-  logic          open_clk;
-  logic          open_hit;
+  logic          fill_word_q;
+  logic [1:0]    open_valid_q;
+  logic [1:0]    write_word;
+  logic [7:0]    row_q [2];
+  logic [63:0]   data_q [2];
+  logic [1:0]    open_hit;
+  logic          hit_word;
+  logic          victim;
+  logic          older_q;
   logic          start;
   logic          write;
   logic [63:0]   base;
   logic [63:0]   code_mask;
 
-  // Queue two updates so that a busy bank does not hold up the others
-  assign push_ready = count_q != 2'd2;
+  function automatic logic [1:0] ptr_next(input logic [1:0] ptr);
+    return (ptr == 2'd2) ? 2'd0 : ptr + 2'd1;
+  endfunction
+
+  // Queue three updates, so that the read of a new word does not hold up stage 3
+  assign push_ready = count_q != 2'd3;
+  assign push = push_valid & push_ready;
   assign head_valid = count_q != 2'd0;
+  assign tail_sum = 3'(head_q) + 3'(count_q);
+  assign tail = (tail_sum >= 3'd3) ? 2'(tail_sum - 3'd3) : tail_sum[1:0];
   assign {head_row, head_pos, head_code} = queue_q[head_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_q <= 1'b0;
+      head_q <= 2'd0;
       count_q <= 2'd0;
     end else begin
       if (write) begin
-        head_q <= ~head_q;
+        head_q <= ptr_next(head_q);
       end
-      count_q <= count_q + 2'(push_valid & push_ready) - 2'(write);
+      count_q <= count_q + 2'(push) - 2'(write);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_valid && push_ready) begin
-      queue_q[head_q ^ count_q[0]] <= {push_row, push_pos, push_code};
+    if (push) begin
+      queue_q[tail] <= {push_row, push_pos, push_code};
     end
   end
 
-  // The open word mirrors its bank row. Every update writes the row through, so the bank is
-  // current whenever no read is in flight. An update to another row reads it first.
-  assign open_hit = open_valid_q & (open_row_q == head_row);
-  assign start = head_valid & ~reading_q & ~open_hit;
-  assign write = reading_q | (head_valid & open_hit);
+  // Two open words mirror their bank rows. Every update writes its row through, so the bank is
+  // current whenever no read is in flight. An update to another row reads it first, into the
+  // word used less recently.
+  for (genvar w = 0; w < 2; w++) begin : g_match
+    assign open_hit[w] = open_valid_q[w] & (row_q[w] == head_row);
+  end
+
+  assign hit_word = open_hit[1];
+  assign victim = ~open_valid_q[0] ? 1'b0 : ~open_valid_q[1] ? 1'b1 : older_q;
+  assign start = head_valid & ~reading_q & ~|open_hit;
+  assign write = reading_q | (head_valid & |open_hit);
 
   assign code_mask = 64'd3 << (2 * head_pos);
-  assign base = reading_q ? ram_rdata : open_data_q;
+  assign base = reading_q ? ram_rdata : data_q[hit_word];
   assign ram_wdata = (base & ~code_mask) | ({62'd0, head_code} << (2 * head_pos));
 
   assign ram_ce = start | write;
@@ -81,28 +101,50 @@ module anser_md_bank (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading_q <= 1'b0;
-      open_valid_q <= 1'b0;
+      open_valid_q <= 2'b00;
+      older_q <= 1'b0;
     end else begin
       reading_q <= start;
       if (forget) begin
-        open_valid_q <= 1'b0;
+        open_valid_q <= 2'b00;
       end else if (write) begin
-        open_valid_q <= 1'b1;
+        open_valid_q <= open_valid_q | write_word;
+      end
+      if (write) begin
+        older_q <= ~write_word[1];
       end
     end
   end
 
-  // Keep the written word
-  anser_clock_gate u_open_gate (
-    .clk     (clk),
-    .en      (write),
-    .test_en (scan_en),
-    .gclk    (open_clk)
-  );
+  // Remember which word the read fills
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fill_word_q <= victim;
+    end
+  end
 
-  always_ff @(posedge open_clk) begin
-    open_row_q <= head_row;
-    open_data_q <= ram_wdata;
+  assign write_word = reading_q ? {fill_word_q, ~fill_word_q} : open_hit;
+
+  // Keep each written word
+  for (genvar w = 0; w < 2; w++) begin : g_word
+    logic        word_clk;
+    logic [7:0]  word_row_q;
+    logic [63:0] word_data_q;
+
+    anser_clock_gate u_open_gate (
+      .clk     (clk),
+      .en      (write & write_word[w]),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_row_q <= head_row;
+      word_data_q <= ram_wdata;
+    end
+
+    assign row_q[w] = word_row_q;
+    assign data_q[w] = word_data_q;
   end
 
 endmodule

@@ -95,8 +95,9 @@ module anser_reg_ahb (
     endcase
   end
 
-  // Start a crossing only while the handshake is idle
-  assign launch = (state_q == ST_ISSUE) & core_ready & ~req_q & ~ack_sync;
+  // Start a crossing only while the handshake is idle and hresetn is high. The write data of
+  // a transfer cut by hresetn is no longer the master's, so such a transfer never starts.
+  assign launch = hrst_n & (state_q == ST_ISSUE) & core_ready & ~req_q & ~ack_sync;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
