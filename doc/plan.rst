@@ -559,18 +559,23 @@ back, 2.16 um apart (their 1.08 um halos). The block is 16.72 + 6.0 + 16.72 +
 2.16 + 16.72 = 58.32 um wide and 84.0 um tall. It is centered in the column,
 and its middle lies at the slices' middle height, snapped to 2.16 um.
 
-The column's width is set by area at 48%, over the top's core of 646 rows
-(174.42 um). Sized at the slice's 56%, the column's cells and memories covered
-66% of it after the clock tree, because scan, the tree and repair grew the
-cells by 30%, and the first detailed route still had 13,400 markers after its
-second pass (*Top route, first pass*). At 48% the same growth leaves about 57%.
+The column's width was set by area at 48% over the top's core of 646 rows
+(174.42 um) when the outline was frozen, and the flow now takes it as a fixed
+132.246 um, so that later cells raise the column's utilization and leave the
+outline alone. Sized at the slice's 56%, the column's cells and memories
+covered 66% of it after the clock tree, because scan, the tree and repair grew
+the cells by 30%, and the first detailed route still had 13,400 markers after
+its second pass (*Top route, first pass*). At 48% the same growth leaves about
+57%.
 
 * macros: 4 x 16.72 x 42.0 + 16.72 x 84.0 = 4,213 um²
-* cells: every synthesized cell of the top after the scan swap, buffers and
-  ties included, close to 6,900 um²
+* cells at freeze: every synthesized cell of the top after the scan swap,
+  buffers and ties included, close to 6,900 um²
 * width: (cells + 4,213) / 0.48 / 174.42, rounded up to sites, which gives
-  132.248 um, built from x 132.704 to 264.952 um (113.6 um at 56% in *Top
-  placement*)
+  132.246 um, built from x 132.704 to 264.952 um between the slices'
+  channels (113.6 um at 56% in *Top placement*)
+* the two-word metadata banks add about 250 um² of cells after the scan
+  swap, which fill 49.1% of the column at synthesis
 
 Of those cells, the 34,891 logic cells (11,764 flops and 317 clock gates among
 them) hold 6,055 um² at synthesis (*Top placement*). The pins do not set the

@@ -4,32 +4,12 @@
 # CHECK_DB names the database (default: the placed slice) and CHECK_SETTINGS
 # the flow settings (default: flow/anser_slice/setup.tcl).
 
+source scripts/floorplan_lib.tcl
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/anser_slice/setup.tcl"}]
 source $settings
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/place.odb"}]
 set limits signoff/anser_slice.limits.toml
 set misses 0
-
-# Print one result and count misses
-proc expect {condition what} {
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "PASS  $what"
-  } else {
-    puts "FAIL  $what"
-    incr ::misses
-  }
-}
-
-# Read one quoted value from the locked limits
-proc limit_value {file key} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp -line "^$key\\s*=\\s*\"(\[^\"\]*)\"" $text -> value]} {
-    error "$key not found in $file"
-  }
-  return $value
-}
 
 puts "checking $database against $settings and $limits"
 
@@ -103,16 +83,7 @@ foreach name [list $raw_macro $compressed_macro] {
   expect {[llength $insts] == 4} "macros: [llength $insts] of $name, planned 4"
   foreach inst $insts {
     set box [$inst getBBox]
-
-    # Count rows inside the halo
-    set keep [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-    set intruders 0
-    foreach row [$chip getRows] {
-      set area [$row getBBox]
-      if {[$area xMin] < [lindex $keep 2] && [$area xMax] > [lindex $keep 0] && [$area yMin] < [lindex $keep 3] && [$area yMax] > [lindex $keep 1]} {
-        incr intruders
-      }
-    }
+    set intruders [halo_rows $inst $halo_x $halo_y]
     expect {[$inst getOrient] eq $macro_orientation && [$box xMin] == $expected_left && [$inst getPlacementStatus] in {FIRM LOCKED} && $intruders == 0} \
       [format "macro %s: %s (pins facing east need %s), west side at %.3f um (column at %.3f), %s, %d rows in the halo" \
         [$inst getName] [$inst getOrient] $macro_orientation [um [$box xMin]] [um $expected_left] [$inst getPlacementStatus] $intruders]
@@ -166,25 +137,6 @@ foreach blockage [[[$strip_database getChip] getBlock] getBlockages] {
   }
 }
 expect {$strips == 4} "keep-outs: $strips partial blockages along the corridor ends in the floorplan, planned 4"
-
-# Find a pin's edge, layer and center
-proc pin_place {bterm} {
-  set die [$::chip getDieArea]
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set edge none
-      if {[$box xMax] == [$die xMax]} { set edge east }
-      if {[$box xMin] == [$die xMin]} { set edge west }
-      if {[$box yMax] == [$die yMax]} { set edge north }
-      if {[$box yMin] == [$die yMin]} { set edge south }
-      return [list $edge $layer $x $y]
-    }
-  }
-  return [list unplaced none 0 0]
-}
 
 # Check pin sides, layers and bands
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -260,32 +212,6 @@ foreach net [$chip getNets] {
 }
 expect {$high_wires == 0} "routing: $high_wires signal wire shapes above $max_routing_layer"
 
-# Follow a scan net through buffers to the next scan-in pin or scan-out port.
-# The chains have no inverters of their own, so the trace stops at one.
-proc scan_successors {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach bterm [$net getBTerms] {
-      if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # Trace the scan chains
 set scan_flops 0
 set plain_flops 0
@@ -299,23 +225,8 @@ set stitched 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set bterm [$chip findBTerm "$scan_in_port\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-  set length 0
-  set end ""
-  while {$net ne "NULL" && $length <= $scan_flops} {
-    set next [scan_successors $net]
-    if {[llength $next] != 1} {
-      set end "[llength $next] successors after $length flops"
-      break
-    }
-    lassign [lindex $next 0] kind target
-    if {$kind eq "port"} {
-      set end $target
-      break
-    }
-    incr length
-    set net [[$target findITerm QN] getNet]
-  }
-  if {$length == 0 && $end eq "1 successors after 0 flops"} continue
+  lassign [trace_chain $net $scan_flops] flops end
+  set length [llength $flops]
   incr stitched $length
   expect {$end eq "$scan_out_port\[$chain\]" && $length > 0 && $length <= $scan_chain_limit} "scan chain $chain: $length flops, ends at '$end'"
 }

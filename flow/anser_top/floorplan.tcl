@@ -67,12 +67,11 @@ set slice_width [um [[$db findMaster $slice_master] getWidth]]
 set slice_height [um [[$db findMaster $slice_master] getHeight]]
 puts [format "column cells %.1f um2, memories %.1f um2, slice %.3f x %.3f um" $cell_area $memory_area $slice_width $slice_height]
 
-# Size the die: the strip under the slices, and a column wide enough for
-# its cells and memories at the column's utilization over the core height
+# Size the die: the strip under the slices, and the column of the frozen outline
 set core_top [expr {ceil(($strip_height + $slice_height) / $row_height - 1e-6) * $row_height}]
 set die_height [expr {$core_top + $core_margin}]
-set column_width [expr {($cell_area + $memory_area) / $column_utilization / ($core_top - $core_margin)}]
-set column_width [expr {ceil($column_width / $site_width) * $site_width}]
+set column_utilization [expr {($cell_area + $memory_area) / $column_width / ($core_top - $core_margin)}]
+puts [format "column %.3f um wide, %.1f%% used by its synthesized cells and memories" $column_width [expr {100 * $column_utilization}]]
 
 # Put each slice on the M5 track grid, the east ones mirrored, so that
 # their control pins land on the top's tracks. A mirrored slice's tracks

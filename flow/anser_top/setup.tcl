@@ -58,11 +58,10 @@ set site_width 0.054
 set site asap7sc7p5t
 set edge_margin 3.0
 set slice_channel 5.0
-# The column is sized for its synthesized cells and memories at 48%. At the
-# slice's 56%, scan, the clock tree and repair grew the cells by 30%, so that
-# cells and memories covered 66% of the column after the tree, and the
-# detailed router still had 13,400 markers after its second pass.
-set column_utilization 0.48
+# The outline is fixed at RTL freeze, where the column was sized for its
+# synthesized cells and memories at 48%: 132.246 um, which gives a die of
+# 397.656 x 175.5 um. Later cells raise the column's utilization instead.
+set column_width 132.246
 set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
 set slice_orientations {R0 R0 MY MY}
 

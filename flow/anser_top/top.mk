@@ -72,11 +72,13 @@ top-route-picture: $(TOP)/final.odb
 	IMAGE_STAGE=final IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_FILE=runs/anser_top_route.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/anser_top/image.tcl
 
 # CI: the top through global placement, failing on an unconstrained endpoint,
-# a constraint that matches nothing, an illegal macro or an unconnected supply
+# a constraint that matches nothing, an illegal macro, an unconnected supply
+# or a miss of the floorplan and scan targets
 ci-top-place: $(TOP)/global.odb
 	for sdc in $(TOP_SDC); do \
 	  BLOCK_SETUP=flow/anser_top/setup.tcl STAGE=global SDC=$$sdc $(OPENROAD) flow/lib/check_stage.tcl | grep -v STA-1111; \
 	done
+	CHECK_DB=$(TOP)/global.odb $(OPENROAD) scripts/check_floorplan_top.tcl
 
 clean-top:
 	rm -rf $(TOP)
