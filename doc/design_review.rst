@@ -130,7 +130,7 @@ or the flow step that covers the case.
      - low
      - An 8.1 um strip, and the outline derived from area (now 349.5 x
        174.4 um).
-     - floorplan check in CI
+     - the top's floorplan check in CI
    * - R11
      - The SRAM clock to output of 218 ps ignores the 10% derate and the slow
        corner.
@@ -235,7 +235,8 @@ or the flow step that covers the case.
      - The top is estimated at 24,000 cells and 6,100 um², the column is
        derived from area at 56% (106 um), and the outline follows. The 31 core
        chains hold 15,872 flops.
-     - first synthesis of the top (*Top placement*), floorplan check in CI
+     - first synthesis of the top (*Top placement*), the top's floorplan
+       check in CI
    * - P5
      - Corridor bands of 33 um (pins on alternate M6 tracks) overlap the
        compressed column, where the raw buffer's nets must cross on M6. The
@@ -307,8 +308,8 @@ follows the scale given above.
        rows, which gives 1,108 sites, 59.832 x 166.32 um. The height stays at
        616 rows, so the outline is about 2.16 times as wide as tall instead
        of the 2:1 proposed here.
-     - floorplan check in CI, which now passes at 55.97% after global
-       placement, and 56.00% at the place stage (*Slice outline, routing and
+     - the slice's floorplan check in CI, which now passes at 55.97% after
+       global placement, and 56.00% at the place stage (*Slice outline, routing and
        first sign-off run*)
    * - C3
      - A synthesis of the top with the slice's settings and the slices as
@@ -326,8 +327,8 @@ follows the scale given above.
        core height, 113.6 um. The outline with the 59.832 um slice, about
        378.9 x 175.5 um, is still an estimate derived in the plan. The
        synthesized count stays under 1.5 x 32,000 cells.
-     - *Top placement* and its floorplan check. The top has not yet been
-       placed with the wider slice, so the outline is not yet measured.
+     - *Top placement*, and the top's floorplan check in CI, which holds the
+       outline to 397.656 x 175.5 um and the slices to their planned places
    * - C4
      - The latency run reports ``FIGURE latency_cycles 15``. An idle line whose
        last group completes three compressed-buffer rows (groups of 10, 10, 10
@@ -955,6 +956,33 @@ follows the scale given above.
      - low
      - The table says so under it. Row E1 follows row D7.
      - none
+   * - F1
+     - The first try of the bank change, with three open words, a four-entry
+       queue, look-ahead reads and write-back, synthesized to 268.5 um² and
+       295 flops a bank against 72.9 um² and 108 flops. The four banks added
+       about 780 um² in the column, which widened the die to 408.672 um at
+       48% against the frozen 397.656 um.
+     - medium
+     - Not adopted. The two-word bank adds about 50 um² a bank, and the flow
+       keeps the column at its frozen width.
+     - top floorplan check in CI
+   * - F2
+     - In that try, X (set 0), Y (set 5) and one of eight other words of
+       bank 0 in turn ran at 751 lines per 1,000 cycles, because the
+       write-back of an idle cycle took the next update's word and left every
+       victim dirty.
+     - low
+     - Not adopted. The two-word bank serves the same pattern at one update
+       per two cycles, its stated limit for a third word of one bank.
+     - ``metadata`` (new words of one bank)
+   * - F3
+     - In that try, the macro address passed a queue multiplexer, three row
+       compares, the victim choice and the write multiplexer, and arrived at
+       651 ps (LVT, unplaced) against 215 ps.
+     - low
+     - Not adopted. The two-word bank takes the address from the queue head,
+       as before.
+     - top sign-off
 
 The other changes held in the cases that were worked. An idle line takes at
 most 16 cycles at every slice position, against 19. At SLICE_WORDS = 4 the

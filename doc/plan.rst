@@ -574,15 +574,17 @@ its second pass (*Top route, first pass*). At 48% the same growth leaves about
 * width: (cells + 4,213) / 0.48 / 174.42, rounded up to sites, which gives
   132.246 um, built from x 132.704 to 264.952 um between the slices'
   channels (113.6 um at 56% in *Top placement*)
-* the two-word metadata banks add about 250 um² of cells after the scan
-  swap, which fill 49.1% of the column at synthesis
+* the two-word metadata banks add about 230 um² of cells after the scan
+  swap (7,088 um² in all), which fill 49.0% of the column at synthesis
 
 Of those cells, the 34,891 logic cells (11,764 flops and 317 clock gates among
 them) hold 6,055 um² at synthesis (*Top placement*). The pins do not set the
 width. In that run the 1,112 L2 pins, on every second M5 and M7 track clear of
 the supply straps, span 75.3 um of the column's north edge, and the 972 south
 pins (fabric, metadata, AHB-Lite, clocks, resets, scan) are centered on the
-column.
+column. The south pins count as centered when the middle of their span lies
+within 0.5 um of the die's center line, since the M5 pin positions are 0.096 um
+apart.
 
 The outline follows from the parts. Its width is 2 x 3.0 um of margin,
 4 x 59.832 um of slice, 4 x 5.0 um of channel and the column, and each slice

@@ -74,4 +74,4 @@ The project needs the `signoff` command, which is its sign-off, together with Yo
 
 ## Tests
 
-The test command is `make ci`, which `.ci/run` calls. It builds the documents, runs `signoff run --only lock,design,bench` at both levels (with coverage and mutants at the top), the four-state simulation, the metadata look-ahead assertion over the ten bench runs, the slice and the top through global placement with their constraint, supply, macro and floorplan checks, and `signoff run --early` at both levels. The bus plan check's self-test needs routed databases and is run by hand (`tests/busplan/run.sh`). In CI the top is placed with a stand-in slice abstract made from the plan's sizes, because the slice's views come from its final database, which CI does not build.
+The test command is `make ci`, which `.ci/run` calls. It builds the documents, runs `signoff run --only lock,design,bench` at both levels (with coverage and mutants at the top), the four-state simulation, the metadata look-ahead assertion over every bench run, the port budget check's self-test (`tests/port_budgets/run.sh`, one table within budget, a late and an early overrun), the slice and the top through global placement with their constraint, supply and macro checks and their floorplan and scan checks (`scripts/check_floorplan.tcl` for the slice, `scripts/check_floorplan_top.tcl` for the top: outline, slice and memory positions and orientations, pin edges and spans, routing and supply layers, scan chains), and `signoff run --early` at both levels. Two self-tests need databases that CI does not keep and are run by hand: the bus plan check's (`tests/busplan/run.sh`, on routed databases) and the top floorplan check's (`tests/floorplan/run.sh`, twelve edits of a global placement database and of the settings). In CI the top is placed with a stand-in slice abstract made from the plan's sizes, because the slice's views come from its final database, which CI does not build.
