@@ -50,7 +50,7 @@ or the flow step that covers the case.
      - high
      - Banked data arrays, dirty and pseudo-LRU bits in flops. Each bank
        keeps its two last written words open and writes through, so a hit on
-       an open word takes one cycle, and a three-entry queue per bank absorbs
+       an open word takes one cycle, and a four-entry queue per bank absorbs
        the extra cycle of a new word. The plan states the rates, with one
        update per two cycles for a run of new words in one bank as the bank
        port's limit.
@@ -360,7 +360,7 @@ follows the scale given above.
        a new word read its bank row, and the next update found the bank's
        two-entry queue full for one cycle.
      - low
-     - The bank queue holds three updates, so the read of a new word in
+     - The bank queue holds four updates, so the read of a new word in
        another bank no longer stops stage 3.
      - ``workload`` (``FIGURE lines_per_kcycle``), ``md_rate``
    * - C7

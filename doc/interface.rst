@@ -299,13 +299,15 @@ or of one line address, take effect in that order, and the later code wins for
 the same line. An update that arrives while the word's fill is outstanding
 waits for the fill and is applied after it.
 
-The cache sustains one update per cycle for hits, with one exception. Way *w*
-of set *s* is kept in data bank *w* ^ *f(s)*, where *f(s)* XORs the four 2-bit
-fields of *s*, and each bank keeps its two most recently written words open. A
-hit on any other word of a bank costs that bank one extra cycle, so a run of
-hits that each open a new word of one bank is served at one every two cycles.
-When updates back up, the block holds back fabric lines, and then the L2
-ports, until they drain.
+Way *w* of set *s* is kept in data bank *w* ^ *f(s)*, where *f(s)* XORs the
+four 2-bit fields of *s*. Each bank applies one hit per cycle to either of its
+two most recently written words, and spends one more cycle on a hit to any
+other word. Hits go to the banks in order, and a bank that holds four waiting
+hits holds back the others. A miss or an invalidate closes every open word. A
+run of hits that each open a new word of one bank is therefore served at one
+every two cycles, and a stream whose words all lie in one bank loses a cycle
+at each new word. When updates back up, the block holds back fabric lines,
+and then the L2 ports, until they drain.
 
 Flush and invalidate
 ~~~~~~~~~~~~~~~~~~~~

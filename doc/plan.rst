@@ -229,7 +229,7 @@ written words open in flops and writes every update through, so the macro is
 current whenever no read is in flight. An update to an open word is merged and
 written in one cycle. An update to another word reads its row in one cycle and
 writes it in the next, into the open word written less recently. A
-three-entry queue in front of each bank absorbs that extra cycle while
+four-entry queue in front of each bank absorbs those extra cycles while
 stage 3 hands hits to the banks in order. The cache therefore sustains one
 update per cycle for hits that alternate between two words of one bank and for
 sequential and strided streams whose new words fall in another bank. A new

@@ -22,12 +22,10 @@ module anser_md_bank (
   input  logic [63:0]   ram_rdata
 );
 
-  logic [14:0]   queue_q [3];
+  logic [14:0]   queue_q [4];
   logic [1:0]    head_q;
-  logic [1:0]    count_q;
+  logic [2:0]    count_q;
   logic          push;
-  logic [2:0]    tail_sum;
-  logic [1:0]    tail;
   logic          head_valid;
   logic [7:0]    head_row;
   logic [4:0]    head_pos;
@@ -47,33 +45,27 @@ module anser_md_bank (
   logic [63:0]   base;
   logic [63:0]   code_mask;
 
-  function automatic logic [1:0] ptr_next(input logic [1:0] ptr);
-    return (ptr == 2'd2) ? 2'd0 : ptr + 2'd1;
-  endfunction
-
-  // Queue three updates, so that the read of a new word does not hold up stage 3
-  assign push_ready = count_q != 2'd3;
+  // Queue four updates, so that the reads of new words do not hold up stage 3
+  assign push_ready = count_q != 3'd4;
   assign push = push_valid & push_ready;
-  assign head_valid = count_q != 2'd0;
-  assign tail_sum = 3'(head_q) + 3'(count_q);
-  assign tail = (tail_sum >= 3'd3) ? 2'(tail_sum - 3'd3) : tail_sum[1:0];
+  assign head_valid = count_q != 3'd0;
   assign {head_row, head_pos, head_code} = queue_q[head_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q <= 2'd0;
-      count_q <= 2'd0;
+      count_q <= 3'd0;
     end else begin
       if (write) begin
-        head_q <= ptr_next(head_q);
+        head_q <= head_q + 2'd1;
       end
-      count_q <= count_q + 2'(push) - 2'(write);
+      count_q <= count_q + 3'(push) - 3'(write);
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_q[tail] <= {push_row, push_pos, push_code};
+      queue_q[head_q + count_q[1:0]] <= {push_row, push_pos, push_code};
     end
   end
 
