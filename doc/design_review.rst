@@ -27,7 +27,11 @@ timing of the clean build of commit 32565ef. Row E1 records the cause of
 row D6, traced on the same flat timing, and the budget change that follows
 from it. Rows E2 to E8 come from an independent review of that change,
 worked on the same flat timing read with the old and the new pin table and
-on the slice's sign-off reports of that build.
+on the slice's sign-off reports of that build. Rows F1 to F3 come from an
+independent review of a first try of the metadata bank change (three open
+words), which was not adopted, and rows K1 to K3 from an independent review
+of the adopted two-word bank, worked on the RTL with unit, cache-level and
+top-level benches.
 
 Severity is high where data, order or configuration can be wrong, medium where
 a limit or a rate is missed, and low where the plan was inaccurate but the
@@ -983,6 +987,32 @@ follows the scale given above.
      - Not adopted. The two-word bank takes the address from the queue head,
        as before.
      - top sign-off
+   * - K1
+     - With a three-entry bank queue, a step-8 stream whose consecutive words
+       share a bank raised the queue to three at its second read, so a push
+       was refused and stage 3 stopped all four banks. On mixed-way layouts
+       the stream ran at 934 to 948 lines per 1,000 cycles (914 at worst in a
+       cycle model), where ``md_rate`` measured 984 with every word in way 0.
+     - medium
+     - A four-entry queue, which gives 1000 on those layouts, and an
+       ``md_rate`` case with mixed ways.
+     - ``md_rate``
+   * - K2
+     - The interface specification gave one exception to one update per
+       cycle. A stream whose words all lie in one bank also loses a cycle at
+       each new word (800, 889, 941 and 969 at steps 8, 4, 2 and 1), and a
+       miss or an invalidate closes every open word.
+     - low
+     - The specification states the bank rule itself, and the L2 ports' rate
+       refers to it.
+     - document build
+   * - K3
+     - The plan's flop, clock-gate and scan figures predate the two-word
+       banks, which hold about 200 flops and two clock gates each against
+       108 and one.
+     - low
+     - The plan's scan figures are those of the build on the new banks.
+     - ``make scan-top``
 
 The other changes held in the cases that were worked. An idle line takes at
 most 16 cycles at every slice position, against 19. At SLICE_WORDS = 4 the

@@ -1,7 +1,7 @@
 name,figure,value
 anser_slice,bench_latency_cycles,16
-anser_slice,bench_lines_per_kcycle,969
-anser_slice,bench_one_bank_lines_per_kcycle,503
+anser_slice,bench_lines_per_kcycle,998
+anser_slice,bench_one_bank_lines_per_kcycle,504
 anser_slice,bench_strided_lines_per_kcycle,996
 anser_slice,cell_area_um2,3775.88
 anser_slice,core_area_um2,9918.95
