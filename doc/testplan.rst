@@ -45,7 +45,10 @@ Run               Cases
 ``md_rate``       lines accepted per 1,000 cycles on metadata hits, at least
                   950 with no metadata request in the window, for two words of
                   one bank taken in turn, two sequential streams, one stream at
-                  line steps of 2, 4 and 8, and random lines over 128 words
+                  line steps of 2, 4 and 8, and random lines over 128 words,
+                  and the same stream over words that filler words push into
+                  higher ways, placed by a hash of the set or so that every
+                  second word change stays in one bank
 ``ahb_cut``       ``hresetn`` of 1 to 3 cycles cutting a write to ``CTRL``,
                   ``STATUS`` or ``CMD`` after each of edges 0 to 11 of its data
                   phase, with other ``HWDATA`` during the reset, and the

@@ -1651,10 +1651,10 @@ module anser_tb;
     end
   end
 
-  // Fill every word once into an empty cache, then send the stream with line n on port n % 2 and
-  // count the lines accepted over the window
-  task automatic rate_case(string name, bit [35:0] fill_words[$], logic [40:0] stream[$], int window,
-                           bit alternate, output int rate);
+  // Fill any filler words and then every word once into an empty cache, then send the stream with
+  // line n on port n % 2 and count the lines accepted over the window
+  task automatic rate_case(string name, bit [35:0] fillers[$], bit [35:0] fill_words[$], logic [40:0] stream[$],
+                           int window, bit alternate, output int rate);
     int unsigned start_misses;
     int unsigned start_requests;
     int unsigned start_accepted;
@@ -1662,8 +1662,11 @@ module anser_tb;
     int unsigned window_requests;
     int unsigned accepted;
 
-    // empty the cache, then fill each word once
+    // Empty the cache and fill the filler words first. They take the lowest ways of their sets, so
+    // the words filled after them land in the ways above.
     md_command(1'b0, 1'b1);
+    foreach (fillers[j]) send(j % 2, {fillers[j], 5'($urandom())}, rate_lines[j % 256]);
+    if (fillers.size() != 0) wait_quiet();
     foreach (fill_words[j]) send(j % 2, {fill_words[j], 5'($urandom())}, rate_lines[j % 256]);
     wait_quiet();
     if (md_req_valid || md_rsp_ready) fail($sformatf("%s: metadata port busy before the stream", name));
@@ -1704,14 +1707,53 @@ module anser_tb;
     end
   endtask
 
+  // Data bank of a way in a set
+  function automatic int data_bank(int set_index, int way);
+    return way ^ (set_index & 3) ^ ((set_index >> 2) & 3) ^ ((set_index >> 4) & 3) ^ ((set_index >> 6) & 3);
+  endfunction
+
+  // Run one stream at a line step over words placed in the given ways. Each set of the stream gets
+  // as many filler words as the way of its own word.
+  task automatic mixed_rate_case(string name, int step, int ways[256], int window, output int rate);
+    bit [35:0] first_word = 36'h4000;
+    int sets;
+    int shared;
+    bit [35:0] fillers[$];
+    bit [35:0] words[$];
+    logic [40:0] stream[$];
+
+    // build the fillers, the words and the stream
+    sets = 16 * step;
+    shared = 0;
+    for (int s = 0; s < sets; s++) begin
+      for (int k = 0; k < ways[s]; k++) fillers.push_back(first_word + 36'(256 * (k + 1)) + 36'(s));
+      words.push_back(first_word + 36'(s));
+      if (data_bank(s, ways[s]) == data_bank((s + 1) % sets, ways[(s + 1) % sets])) shared++;
+    end
+    for (int n = 0; n < window + 1024; n++) stream.push_back({first_word, 5'd0} + 41'((n % 512) * step));
+    progress($sformatf("%s: %0d of %0d word changes stay in one bank", name, shared, sets));
+    rate_case(name, fillers, words, stream, window, 1'b0, rate);
+
+    // check that every word still stands in its way
+    for (int s = 0; s < sets; s++) begin
+      if (!scoreboard.model.valid[s][ways[s]] || scoreboard.model.tags[s][ways[s]] != first_word[35:8]) begin
+        fail($sformatf("%s: word of set %0d is not in way %0d", name, s, ways[s]));
+      end
+    end
+  endtask
+
   task automatic test_md_rate();
     // region pairs of the two sequential streams, as first line addresses
     logic [40:0] pairs [2][2] = '{'{41'h2_1F00, 41'h2_3000}, '{41'h3_4000, 41'h3_6A00}};
     int steps [3] = '{2, 4, 8};
     localparam int PAIR_WINDOW = 8000;
     localparam int WINDOW = 3000;
+    bit [35:0] no_fillers[$];
     bit [35:0] words[$];
     logic [40:0] stream[$];
+    int scattered [256];
+    int paired [256];
+    int unsigned product;
     bit [35:0] word_x;
     bit [35:0] word_y;
     logic [40:0] base;
@@ -1731,7 +1773,7 @@ module anser_tb;
     words = '{word_x, word_y};
     stream.delete();
     for (int n = 0; n < WINDOW + 1024; n++) stream.push_back({(n % 2 == 0) ? word_x : word_y, 5'(n / 2)});
-    rate_case("md_rate_alternating", words, stream, WINDOW, 1'b1, rate);
+    rate_case("md_rate_alternating", no_fillers, words, stream, WINDOW, 1'b1, rate);
     if (rate < worst) worst = rate;
 
     progress("two sequential streams");
@@ -1743,7 +1785,7 @@ module anser_tb;
       end
       for (int n = 0; n < PAIR_WINDOW + 1024; n++) stream.push_back(pairs[p][n % 2] + 41'((n / 2) % 2048));
       progress($sformatf("streams from lines %h and %h", pairs[p][0], pairs[p][1]));
-      rate_case($sformatf("md_rate_streams_%0d", p), words, stream, PAIR_WINDOW, 1'b1, rate);
+      rate_case($sformatf("md_rate_streams_%0d", p), no_fillers, words, stream, PAIR_WINDOW, 1'b1, rate);
       if (rate < worst) worst = rate;
     end
 
@@ -1754,7 +1796,7 @@ module anser_tb;
       stream.delete();
       for (int j = 0; j < 512 * steps[s] / 32; j++) words.push_back(36'(base >> 5) + 36'(j));
       for (int n = 0; n < WINDOW + 1024; n++) stream.push_back(base + 41'((n % 512) * steps[s]));
-      rate_case($sformatf("md_rate_step_%0d", steps[s]), words, stream, WINDOW, 1'b0, rate);
+      rate_case($sformatf("md_rate_step_%0d", steps[s]), no_fillers, words, stream, WINDOW, 1'b0, rate);
       if (rate < worst) worst = rate;
     end
 
@@ -1764,8 +1806,24 @@ module anser_tb;
     stream.delete();
     for (int j = 0; j < 128; j++) words.push_back(36'(base >> 5) + 36'(j));
     for (int n = 0; n < WINDOW + 1024; n++) stream.push_back(base + 41'($urandom_range(4095, 0)));
-    rate_case("md_rate_random", words, stream, WINDOW, 1'b0, rate);
+    rate_case("md_rate_random", no_fillers, words, stream, WINDOW, 1'b0, rate);
     if (rate < worst) worst = rate;
+
+    // Take the way of each set from the top bits of a Fibonacci hash of the set. The paired layout
+    // puts sets 2j and 2j + 1 in bank j mod 4, so every second word change stays in one bank.
+    foreach (scattered[s]) begin
+      product = 32'(s) * 32'h9E37_79B1;
+      scattered[s] = int'(product[31:30]);
+      paired[s] = ((s >> 1) & 3) ^ data_bank(s, 0);
+    end
+
+    progress("one stream at line steps of 2, 4 and 8 over words in mixed ways");
+    foreach (steps[s]) begin
+      mixed_rate_case($sformatf("md_rate_step_%0d_mixed", steps[s]), steps[s], scattered, WINDOW, rate);
+      if (rate < worst) worst = rate;
+      mixed_rate_case($sformatf("md_rate_step_%0d_paired", steps[s]), steps[s], paired, WINDOW, rate);
+      if (rate < worst) worst = rate;
+    end
 
     $display("FIGURE md_rate_lines_per_kcycle %0d", worst);
     final_checks();
