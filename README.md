@@ -8,13 +8,15 @@ The picture is the final top of the release build (`make top-route-picture`), no
 
 ## Status
 
+The RTL changed after release 1.0 (commit 2f64077) to mend two faults that failing tests showed: the metadata data banks now keep two open words and queue four updates, so that hits sustain the line rate where updates alternate between words of one bank or streams change word in one bank (`md_rate`), and a register write cut by `hresetn` no longer crosses to the core with the reset cycle's data (`ahb_cut`). The port budget check of flat timing now fails on a group outside its budget, and CI holds the top's placed design and settings to its floorplan and scan targets. Both levels are being rebuilt from an empty build folder on this RTL (runs/anser_md_banks.rst). Until that build signs off, the layout and sign-off figures below are those of release 1.0, whose RTL lacks both mends, and the rows marked *new RTL* come from the testbench on the new RTL.
+
 Release 1.0 is commit 2f64077. On it, `make signoff` in a fresh clone whose `build/` began empty at commit 71bab99, and was resumed at later commits with every stage kept only while its inputs' content was unchanged, ended in PASS: SIGNOFF PASS at the slice (28 checks) and at the top (29 checks), where `lock` had nothing to compare, since the clone has no locked limits beside it; flat timing across the hierarchy meets setup and hold in both modes at both corners, with every slice port group within its budget; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. `signoff run --release` then passed at both levels on the same databases from a checkout of the same commit beside the locked limits, with `lock` compared and signoff/pending empty (runs/anser_bus_plan.rst, sections *Build of the budget moves* and *Release 1.0*). Every figure below is from this build. Its netlists and sign-off figures equal those of the earlier clean build of commit 32565ef, whose flat timing had used two slice port budgets beyond their figures; the release build carries the moved budgets. The first release candidate, the clean build of commit a5cf432 (runs/anser_closure.rst), is superseded: its bus plan check failed 11 of 128 checks.
 
-The RTL is frozen from commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), and the top 397.656 x 175.5 um (69,788.6 um2), with the column sized at 48% (doc/design_review.rst, row W1).
+The RTL was frozen at commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd, and has changed since only for the two mends above (commits f78f930 and 7198292). An RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), and the top 397.656 x 175.5 um (69,788.6 um2). The top's column was sized at 48% at freeze and keeps that width, 132.246 um, so the new banks raise its utilization at synthesis to 49.3% (doc/design_review.rst, rows W1 and F1).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| line rate, lines of 64 bytes or less | at least 950 lines per 1,000 cycles | 969 | testbench `workload` (`signoff run --only bench`) |
+| line rate, lines of 64 bytes or less | at least 950 lines per 1,000 cycles | new RTL: 1000 on the sustained workload, 993 to 1000 on the metadata hit cases of `md_rate` (release 1.0: 969, and 500 to 941 on `md_rate`) | testbench `workload` and `md_rate` (`signoff run --only bench`) |
 | line latency, worst slice position | at most 19 cycles | 16 | testbench `latency` |
 | slice timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +8.8 ps, hold +2.9 ps | slice sign-off |
 | top timing at sign-off, 1.0 GHz, every mode and corner | setup and hold met | setup +9.0 ps, hold +4.6 ps | top sign-off |
@@ -45,6 +47,7 @@ Closed:
 - The own IR measure counts power as sign-off does and reads sign-off's drop to within 0.005 points at both levels. The metadata controller's look-ahead set read is checked by an assertion over the ten bench runs (`make lookahead`).
 
 Open:
+- The metadata hit rate stays under 950 lines per 1,000 cycles where many consecutive words of a stream lie in one data bank, which the bank's single port without a write mask cannot serve faster: 941 at steps 4 and 8 with runs of four consecutive words in one bank (a scratch bench, not in the testbench), 800, 889, 941 and 969 at steps 8, 4, 2 and 1 with every word in one bank, and one update per two cycles for a run of new words of one bank (`metadata`, 505). The interface specification states the bank rule that gives these rates (*Metadata cache*).
 - The slice's bus inputs are timed with a BUFx4 drive, where flat timing read slews of up to 287 ps just inside them; flat timing times them at their real slews. The control and scan inputs take an HB1xp67 for setup, and the slice's views hold the top to that slew at the timed ones.
 - The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 390 ps of the 410 ps budget on the release build.
 - The repair rounds judge the nets that they touch on placement estimates, which read about 31 ps better than the extraction of their route on the release build (+3.5 ps against -27.6 ps after round 2); the closing ECO's sizing on the extraction takes up what is left, but cannot add buffers once a cell has changed in its session (EST-0104). The repair rounds judge only func at SS and FF, and from the second round on repair setup without buffering, to avoid RSZ-0074. The slice's ECO stage makes one round of swaps in one session, which can read setup too well on nets that it touched; sign-off extracts afresh.
