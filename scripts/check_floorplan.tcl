@@ -198,19 +198,9 @@ foreach key [lsort [dict keys $groups {*: pins}]] {
 }
 expect {$twin_misses == 0} "pins: $twin_misses signal pins above $max_routing_layer"
 
-# Check routed wires, if any, against the top layer
-set high_wires 0
-foreach net [$chip getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer $max_routing_layer] getRoutingLevel]} {
-      incr high_wires
-    }
-  }
-}
-expect {$high_wires == 0} "routing: $high_wires signal wire shapes above $max_routing_layer"
+# Check signal wires, if any, against the top layer
+set high_wires [wires_above $chip $max_routing_layer]
+expect {$high_wires == 0} "routing: $high_wires signal wire paths above $max_routing_layer"
 
 # Trace the scan chains
 set scan_flops 0

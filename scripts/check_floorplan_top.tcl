@@ -285,19 +285,8 @@ foreach net {VDD VSS} {
 }
 
 # Check signal wires, if any, against the top layer
-set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
-set high_wires 0
-foreach net [$chip getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high_wires
-    }
-  }
-}
-expect {$high_wires == 0} "routing: $high_wires signal wire shapes above $max_routing_layer"
+set high_wires [wires_above $chip $max_routing_layer]
+expect {$high_wires == 0} "routing: $high_wires signal wire paths above $max_routing_layer"
 
 # Count the scan ports and the flops
 set bits [dict create $scan_in_port {} $scan_out_port {}]

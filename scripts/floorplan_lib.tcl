@@ -103,3 +103,25 @@ proc trace_chain {net limit} {
   }
   return [list $flops "no end within [llength $flops] flops"]
 }
+
+# Count the routed paths of signal nets on layers above a routing layer
+proc wires_above {chip layer} {
+  set top_level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+  set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+  set count 0
+  foreach net [$chip getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while 1 {
+      set code [$decoder next]
+      if {$code == $odb::dbWireDecoder_END_DECODE} break
+      if {$code in $paths && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
