@@ -120,3 +120,107 @@ die, and the top's floorplan check passed on its global placement:
 
 Its self-test, on a global placement database of the first try, caught each
 of its twelve edits (``FLOORPLAN TEST PASS: every case caught``).
+
+Build
+-----
+
+The build folder began empty at commit b19c8fe. The slice's inputs have not
+changed since, so its stages of that run stand. The top was built from
+synthesis on the RTL of commit 7198292, in one run of ``make signoff``, on 10
+threads (the slice's route on 12):
+
+.. code-block:: text
+
+   slice: synth 45 s, floorplan 24 s, global 115 s, place 47 s, clock 82 s,
+          groute 465 s, route 1,590 s, extract 14 s, ECO plan 83 s, final 76 s
+   top:   synth 88 s, floorplan 14 s, global 339 s, place 103 s, clock 445 s,
+          groute 1,024 s, route 4,000 s, extract 35 s, hold swaps 42 s,
+          repair rounds 2,968 s, closing ECO 2,198 s, final 119 s, GDS 17 s
+
+The slice came out with the figures of release 1.0 (setup +8.759 ps, hold
++2.891 ps at sign-off). The top's floorplan built the frozen die with the
+column 49.3% used at synthesis (7,169.7 um² of cells, 4,213.4 um² of
+memories). Its detailed route reached 0 markers in iteration 30 (27,598,
+6,642, 5,174, 772, ... 13, 13, 4, then 2 up to iteration 20). The last marker,
+a short between VDD and a signal on M3 at x 219.4 um, y 170.4 um in the
+column's north band, stood alone from iteration 21 to 29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold (ps)
+   * - global route, after repair
+     - -74.4
+     - +3.3
+   * - route, extracted, before and after threshold swaps
+     - -102.7, -26.1
+     - not read
+   * - repair round 1, extracted before it
+     - -40.6
+     - -1.4
+   * - repair round 2, extracted before it
+     - -17.7
+     - +3.5
+   * - after round 2
+     - -4.2
+     - +3.5
+   * - closing ECO (53 flat hold pins, 35 cells), extracted
+     - +0.8
+     - +3.2
+   * - sign-off
+     - +12.9
+     - +3.3
+
+The closing ECO's measure listed one slew violator, ``_39690_/A1`` at
+320.08 ps against 320 ps. Sign-off's ``electrical`` passed 13 of 13 items.
+
+The top's first sign-off passed 29 checks and failed ``record``, since the
+new banks moved its figures beyond 2%:
+
+.. code-block:: text
+
+   FAIL  record       12 of 19 items passed, 0 s
+           fail bench_lines_per_kcycle: 1000, recorded as 969 (within 19.4)
+           fail cell_area_um2: 9341.6, recorded as 8842.1 (within 177)
+           fail excepted_endpoints: 420, recorded as 394 (within 0.02)
+           fail synth_cells: 39536, recorded as 37168 (within 743)
+           fail timed_endpoints: 54033, recorded as 52297 (within 1.05e+03)
+           fail wire_length_um: 6.5763e+05, recorded as 6.4161e+05 (within 1.28e+04)
+
+``signoff run --record`` with ``--only`` bench, size, placement, routing,
+power, slack, constrained and exceptions wrote the new figures from the same
+databases, and ``make signoff`` ran again.
+
+The second ``make signoff``, on commit 1db65ad, kept every stage and the
+slice's sign-off, ran the top's sign-off again and then the own checks:
+
+.. code-block:: text
+
+   anser_slice: SIGNOFF PASS, 29 checks passed
+     setup_slack_ns=0.008759 hold_slack_ns=0.002891 power_mw=65.4441 cell_area_um2=3775.88 wire_length_um=247450 ir_drop_pct=0.884857
+   anser_top: SIGNOFF PASS, 30 checks passed
+     setup_slack_ns=0.012912 hold_slack_ns=0.003339 power_mw=308.46 cell_area_um2=9341.57 utilisation_pct=77.3034 placed_cells=55864 wire_length_um=657633 ir_drop_pct=1.39529
+   signoff-top    PASS  1712 s
+   bus-plan       PASS  11 s      (132 checks, 0 failed)
+   measure-top    PASS  268 s
+   scan-top       PASS  423 s     (72 chains of 57, 383, 392 and 402 flops, 28,280 scan flops)
+   flat-timing    PASS  803 s
+   make signoff: PASS
+
+Flat timing met setup and hold in both modes at both corners:
+
+.. code-block:: text
+
+   func  SS  worst setup    8.8 ps  u_slice2/u_packer.read_q[0] -> u_slice2/u_compressed_buffer...wdata_in[6]
+   func  SS  worst hold     6.0 ps  scan_in[40] -> u_collector.entry_data_q[2344]/SI
+   func  FF  worst hold     3.3 ps  u_md_cache.g_bank[0].u_bank.data_q[89] -> u_md_cache.g_set[63].plru_set_q[2]/SI
+   shift SS  worst hold     0.3 ps  scan_in[40] -> u_collector.entry_data_q[2344]/SI
+   shift FF  worst hold     3.3 ps  as at func FF
+   every timed group stays within its budget (cfg 481 of 540 ps, ftc_ing_credit 151 of 170 ps,
+   ftc_ing 402 of 440 ps, core_rst_n 360 of 410 ps, scan 713 of 720 ps and 4,207 of 4,220 ps)
+
+Not run on this build: ``signoff run --release``, ``make handoff``, the bus
+plan check's self-test and the top floorplan check's self-test on its
+databases.

@@ -43,3 +43,4 @@ Each row is a run that decided something; its record is the .rst file named in t
 | top on the slice of a658bad, M7 blocked over the slices, rounds resuming by round | f658f7c, rounds and closing ECO at 6e58396 | final, GDS; bus plan check 132 of 132; top sign-off FAIL: slack (-6.1 ps at one clock gate's enable, 2 endpoints) and record | -0.0276 (rounds' measure, extracted), -0.0496 (final estimate) | not read | +0.0040 (rounds' measure) | 0 (global) | 0 after each route | not read | anser_bus_plan.rst |
 | top, closing ECO sizing the cells of setup paths on the extraction | 32565ef | final, GDS, full sign-off at both levels (PASS); make signoff PASS; flat timing met; bus plan check 132 of 132 | +0.0090 (sign-off) | 0 | +0.0046 (sign-off) | 0 (global) | 0 | 8,842 (sign-off) | anser_bus_plan.rst |
 | release 1.0: clean build by make signoff on the moved slice budgets, --release at both levels | 2f64077 (build began empty at 71bab99) | final, GDS, full sign-off at both levels (PASS, --release PASS); make signoff PASS; flat timing met with every port group in budget; bus plan check 132 of 132 | +0.0090 (sign-off) | 0 | +0.0046 (sign-off) | 0 (global) | 0 | 8,842 (sign-off) | anser_bus_plan.rst |
+| two-word metadata banks with queues of four, column at its frozen width: build from an empty folder | 1db65ad (slice at b19c8fe, top from synthesis at 7198292) | final, GDS, full sign-off at both levels (PASS after the record was renewed); make signoff PASS; flat timing met with every port group in budget; bus plan check 132 of 132 | +0.0129 (sign-off) | 0 | +0.0033 (sign-off) | 0 (global) | 0 | 9,342 (sign-off) | anser_md_banks.rst |
