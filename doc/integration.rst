@@ -9,13 +9,13 @@ metadata cache and the register block. What the block does at its ports and
 registers is given in the interface specification, and how it is built in the
 plan.
 
-The figures in this guide come from the release build (commit 2f64077) at
-both levels, and each one names the run that gave it. On that build both
-levels pass their full sign-off with ``signoff run --release``, the slice with
-29 checks (setup +8.8 ps, hold +2.9 ps) and the top with 30 (setup +9.0 ps,
-hold +4.6 ps). Flat timing of the top with its four slices meets setup and
-hold in both modes at both corners (*Bus plan closure*, sections *Build of the
-budget moves* and *Release 1.0*).
+The figures in this guide come from the build of commit 1db65ad at both
+levels, and each one names the run that gave it. On that build both levels
+pass their full sign-off, the slice with 29 checks (setup +8.8 ps, hold
++2.9 ps) and the top with 30 (setup +12.9 ps, hold +3.3 ps). Flat timing of
+the top with its four slices meets setup at SS and hold at SS and FF in both
+modes, and every slice port group stays within its budget
+(``make flat-timing``).
 
 Hand-off views
 --------------
@@ -95,10 +95,10 @@ Outline and pins
 ----------------
 
 The top is 397.656 x 175.5 um (69,788.6 um²) and the slice 59.832 x 166.32
-um (9,951.3 um²), as the sign-off runs of the release build measured them.
-Both outlines are fixed at RTL freeze. The top was built and signed off in
-R0, north up. Its core rows run across the full width and stop 0.54 um (two
-rows) inside the north and south edges.
+um (9,951.3 um²), as both levels' sign-off runs on the build of commit
+1db65ad measured them. Both outlines are fixed at RTL freeze. The top was
+built and signed off in R0, north up. Its core rows run across the full width
+and stop 0.54 um (two rows) inside the north and south edges.
 
 The block's timing and drop do not depend on its orientation. Its pins stay on
 the kit's default M5 and M7 tracks in R0 and MX when you place the lower left
@@ -108,8 +108,8 @@ theirs. A multiple of 0.27 um in y keeps the block's rows on the kit's row
 grid.
 
 Inside the top, the slices and memories stand as follows (final top
-database of the release build). You need this only to read the layout or
-the power map.
+database of the build of commit 1db65ad). You need this only to read the
+layout or the power map.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +159,8 @@ The block has 2,084 signal pins, all on the north and south edges over the
 center column. Each pin reaches 0.24 um into the outline and is 0.024 um wide
 on M5 and 0.032 um wide on M7. The pins of a group are spread over both
 layers, on every second track clear of the supply straps. The positions
-below are read from the final top database of the release build, in the
-block's own coordinates, and each edge is listed from west to east.
+below are read from the final top database of the build of commit 1db65ad,
+in the block's own coordinates, and each edge is listed from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +251,9 @@ at 0.63 V at the slow corner. The drops below are percentages of 0.7 V.
 
 The supply pins are the block's M9 straps, 19 for each net, each 1.6 um wide
 and running from y 0.531 to 174.969 um. They stand in pairs at a pitch of
-21.6 um, centred on the die, with ``VSS`` at x 2.028 + *k* x 21.6 um and
-``VDD`` at x 5.228 + *k* x 21.6 um (*k* from 0 to 18). Below them lies an M8
+21.6 um, centred on the die, with the west edges of the ``VSS`` straps at
+x 2.028 + *k* x 21.6 um and those of ``VDD`` at x 5.228 + *k* x 21.6 um (*k*
+from 0 to 18). Below them lies an M8
 mesh at a pitch of 10.8 um, and M7 straps join the mesh to the slices' M6
 supply pins and to the memories.
 
@@ -264,10 +265,10 @@ and M8 where the rails and M8 straps end at the west and east edges. They are
 the ends of the grid rather than feed points, and the drop figures assume a
 feed on M9 alone.
 
-The top draws 305.62 mW at the typical corner on the testbench's sustained
-workload, each slice counted at the 65.33 mW of its own sign-off run (top
-sign-off, ``power``, release build). That is about 437 mA on each rail, or
-about 23 mA a strap. Both figures are estimates (see `Estimates`_).
+The top draws 308.46 mW at the typical corner on the testbench's sustained
+workload, each slice counted at the 65.44 mW of its own sign-off run (top
+sign-off, ``power``, build of commit 1db65ad). That is about 441 mA on each
+rail, or about 23 mA a strap. Both figures are estimates (see `Estimates`_).
 
 The specification allows 3% of static drop on each rail. The two levels'
 drops add, because the top's drop is measured to the slices' M6 supply pins
@@ -285,23 +286,24 @@ to your grid. The measured drops leave part of it unused, as the table shows.
      - Unused of 3%
    * - ``VDD``
      - 0.885% (0.885%)
-     - 1.140% (1.135%)
-     - 2.02%
-     - 0.98 points (6.8 mV)
+     - 1.186% (1.186%)
+     - 2.07%
+     - 0.93 points (6.5 mV)
    * - ``VSS``
-     - 0.881% (0.882%)
-     - 1.393% (1.394%)
-     - 2.27%
-     - 0.73 points (5.1 mV)
+     - 0.881% (0.881%)
+     - 1.395% (1.397%)
+     - 2.28%
+     - 0.72 points (5.1 mV)
 
 The first figure in each cell is sign-off's ``ir`` check and the one in
-parentheses the project's own measure. All of them are from the release
-build, the slice's from its sign-off and ``make measure-slice`` and the top's
-from its sign-off and ``make measure-top``. The top's worst points are at
-``u_slice3`` for ``VDD`` and ``u_slice0`` for ``VSS``, and the slice's at a
-raw-buffer register file. If your chip holds the block's cells to 3% from
-your supply, the unused part is what is left for your grid and for the run
-along each strap.
+parentheses the project's own measure. All of them are from the build of
+commit 1db65ad, the slice's from its sign-off and ``make measure-slice`` and
+the top's from its sign-off and ``make measure-top``. The top's worst point
+for ``VDD`` is the input buffer of ``l2b_addr[23]`` at the north edge of the
+center column, and for ``VSS`` it lies in ``u_slice0``. The slice's worst
+points are at a raw-buffer register file. If your chip holds the block's cells
+to 3% from your supply, the unused part is what is left for your grid and for
+the run along each strap.
 
 Clocks
 ------
@@ -327,15 +329,15 @@ there either.
    * - ``core_clk``, top
      - 1.0 ns
      - 10 ns
-     - 382.3 / 284.0 / 229.2
-     - 31.4
+     - 381.2 / 283.5 / 229.0
+     - 34.7
      - 50
-     - 4,552
+     - 4,556
    * - ``hclk``, top
      - 2.0 ns
      - 10 ns
-     - 77.5 / 55.9 / 44.8
-     - 3.5
+     - 85.4 / 61.0 / 48.0
+     - 2.5
      - 100
      - 50
    * - ``core_clk``, inside each slice
@@ -347,16 +349,16 @@ there either.
      - 669
 
 The arrival is counted from the clock pin of the level. Port skew is the
-largest distance of a port register's clock arrival from the mean, and it is
-smaller at TT and FF (25.5 and 24.2 ps at the top, 39.5 and 38.3 ps in the
-slice). The figures are from the ``clocks`` check of each level's sign-off on
-the release build.
+largest distance of a port register's clock arrival from the mean. At TT and
+FF it is 32.7 and 31.4 ps for the top's ``core_clk``, 2.4 and 2.5 ps for
+``hclk``, and 39.5 and 38.3 ps in the slice. The figures are from the
+``clocks`` check of each level's sign-off on the build of commit 1db65ad.
 
 The port budgets count from the mean arrival, so your registers that talk to
 the block must see the ``core_clk`` edge when the block's registers do. Give
-your tree builder the block's ``core_clk`` pin as a sink with 382.3 ps of
-insertion delay at SS (284.0 ps at TT, 229.2 ps at FF), and its ``hclk`` pin
-with 77.5 ps (55.9 ps, 44.8 ps). The block's sign-off takes 30 ps of setup
+your tree builder the block's ``core_clk`` pin as a sink with 381.2 ps of
+insertion delay at SS (283.5 ps at TT, 229.0 ps at FF), and its ``hclk`` pin
+with 85.4 ps (61.0 ps, 48.0 ps). The block's sign-off takes 30 ps of setup
 and 8 ps of hold uncertainty on every clock, with 5% OCV, and it drives both
 clock pins, like every input, from a ``BUFx4_ASAP7_75t_R``.
 
@@ -482,8 +484,8 @@ The block has 72 scan chains, each in one clock domain, with chain *i*
 running from ``scan_in[i]`` to ``scan_out[i]``. Every flop is on a chain
 except the two stages of the core reset synchronizer and the first stages of
 three synchronizers. The figures are from ``make scan-top`` on the final
-netlists of the release build, which shifts a walking one, a walking zero
-and random bits through every chain.
+netlists of the build of commit 1db65ad, which shifts a walking one, a walking
+zero and random bits through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -501,12 +503,12 @@ and random bits through every chain.
    * - 40 to 69
      - 30 in the top
      - ``core_clk``
-     - 378
+     - 392
      - true
    * - 70
      - 1 in the top
      - ``core_clk``
-     - 371
+     - 383
      - inverted
    * - 71
      - 1 in the top
@@ -514,7 +516,7 @@ and random bits through every chain.
      - 57
      - inverted
 
-The chains hold 27,848 scan flops. Note that ``scan_out[70]`` and
+The chains hold 28,280 scan flops. Note that ``scan_out[70]`` and
 ``scan_out[71]`` deliver the complement of what was shifted in.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and clock both ``core_clk``
@@ -539,9 +541,10 @@ views, and are therefore estimates.
 * The top's sign-off and the top's Liberty see each slice only through the
   slice's Liberty model, and the top's clock tree balances the slices' clock
   pins against the insertion delay in that model. Flat timing replaces the
-  model with the slice's netlist and SPEF. On the release build it reads
-  setup +8.8 ps in ``func`` at SS, hold +10.2 ps at SS and +3.2 ps at FF, and
-  hold in ``shift`` +5.0 ps at SS and +4.6 ps at FF (``make flat-timing``).
+  model with the slice's netlist and SPEF. On the build of commit 1db65ad it
+  reads setup +8.8 ps in ``func`` at SS, hold +6.0 ps at SS and +3.3 ps at FF,
+  and hold in ``shift`` +0.3 ps at SS and +3.3 ps at FF
+  (``make flat-timing``).
 * The slice's sign-off drives its bus inputs from a ``BUFx4_ASAP7_75t_R``
   and its reset, configuration and scan inputs from an
   ``HB1xp67_ASAP7_75t_R`` for setup, rather than at the slew of the top's
@@ -554,6 +557,6 @@ views, and are therefore estimates.
   the 256x128), which sign-off adds to their Liberty power. The activity comes
   from a simulation without cell delays, so glitch power is left out, and the
   top counts each slice at its own sign-off power rather than from its cells.
-  The 305.62 mW, the currents and every drop in `Supplies`_ are estimates on
+  The 308.46 mW, the currents and every drop in `Supplies`_ are estimates on
   that basis, and they assume that every M9 strap is held at the supply over
   its length.
