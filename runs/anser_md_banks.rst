@@ -221,6 +221,10 @@ Flat timing met setup and hold in both modes at both corners:
    every timed group stays within its budget (cfg 481 of 540 ps, ftc_ing_credit 151 of 170 ps,
    ftc_ing 402 of 440 ps, core_rst_n 360 of 410 ps, scan 713 of 720 ps and 4,207 of 4,220 ps)
 
-Not run on this build: ``signoff run --release``, ``make handoff``, the bus
-plan check's self-test and the top floorplan check's self-test on its
-databases.
+The top floorplan check passed on this build's global placement (``FLOORPLAN
+CHECK PASS``, 12,200 of 12,200 scan flops on the top's chains), and its
+self-test on that database caught every one of its twelve edits (``FLOORPLAN
+TEST PASS: every case caught``).
+
+Not run on this build: ``signoff run --release``, ``make handoff`` and the bus
+plan check's self-test.

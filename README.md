@@ -44,7 +44,7 @@ Closed:
 - The repair rounds list violators with the worst-pins form and split slew and capacitance violators' loads on the extraction. Their incremental global route may pass a congested north band, which had stopped round 2.
 - Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included, and the four joined buses hold on it. The slice port budgets (`ftc_ing` 440 ps, scan inputs 720 ps and 4,220 ps) cover flat timing of this build (402 ps, 713 ps and 4,207 ps), and so do the `cfg` inputs (481 of 540 ps) and the `ftc_ing_credit` output (151 of 170 ps) in both modes. The check fails on any group outside its budget (`tests/port_budgets/run.sh`). Flat timing builds its pin table with the clock reconvergence credit off, since a pin's required time had kept another path's credit and read the credit outputs 36 ps low in func (doc/design_review.rst, row E1).
 - The own IR measure counts power as sign-off does and reads sign-off's drop to within 0.005 points at both levels. The metadata controller's look-ahead set read is checked by an assertion over every bench run (`make lookahead`).
-- CI holds the top's global placement and settings to the floorplan and scan targets (`scripts/check_floorplan_top.tcl`), and the top's floorplan keeps the frozen outline at any cell count.
+- CI holds the top's global placement and settings to the floorplan and scan targets (`scripts/check_floorplan_top.tcl`), and the top's floorplan keeps the frozen outline at any cell count. The check passes on this build's global placement, and its self-test catches each of its twelve edits of that database and the settings.
 
 Open:
 - The metadata hit rate stays under 950 lines per 1,000 cycles where many consecutive words of a stream lie in one data bank, which the bank's single port without a write mask cannot serve faster: 941 at steps 4 and 8 with runs of four consecutive words in one bank (a scratch bench, not in the testbench), 800, 889, 941 and 969 at steps 8, 4, 2 and 1 with every word in one bank, and one update per two cycles for a run of new words of one bank (`metadata`, 505). The interface specification states the bank rule that gives these rates (*Metadata cache*).
@@ -56,7 +56,7 @@ Open:
 - The closing ECO's stage key hashes the slice's parasitics file whole, and its header carries the date of extraction, so any rebuild of the slice's final stage reruns the top's closing ECO (about 53 minutes) even when the parasitics are unchanged. The slice's GDS of the release 1.0 build also differed from that of 32565ef in 744 bytes of 46.6 MB, with the same layout figures, and the top's GDS merge counts that as a change.
 - Repeated code not yet merged: the swap-file writing in the threshold and hold planners (flow/lib/eco.tcl), the re-reading of constraints on the parasitics, written out in six stages. Each of these files is in a stage key of the build, so merging them rebuilds from that stage.
 - Flat timing in shift holds at SS by +0.3 ps (`scan_in[40]` into a collector scan flop), inside the slack but with no margin.
-- Known weaknesses of the tests: two slice mutants survive that no port-level test can show (`egr_bytes` while `egr_valid` is low, and a compressed-buffer read on a raw beat, whose data is never used; doc/testplan.rst); the look-ahead assertion is bound into the RTL outside sign-off, is absent from the mutant and gate-level runs, and compares the read with the set's own flops; an X on `md_req_ready`, `md_rsp_valid` or `ahb_htrans` where the block samples it fails only the gate-mapped form of the four-state run; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack; the scoreboard's core reset check is one edge stricter than the specification; the top floorplan check's self-test (`tests/floorplan/run.sh`) ran on a global placement of the first bank try, not of this RTL. The `hresetn` release is taken as asynchronous and not timed against `hclk` (doc/integration.rst).
+- Known weaknesses of the tests: two slice mutants survive that no port-level test can show (`egr_bytes` while `egr_valid` is low, and a compressed-buffer read on a raw beat, whose data is never used; doc/testplan.rst); the look-ahead assertion is bound into the RTL outside sign-off, is absent from the mutant and gate-level runs, and compares the read with the set's own flops; an X on `md_req_ready`, `md_rsp_valid` or `ahb_htrans` where the block samples it fails only the gate-mapped form of the four-state run; no run can see a uniform delay of the `COMPRESS_EN` sample shorter than the crossing's slack; the scoreboard's core reset check is one edge stricter than the specification. The `hresetn` release is taken as asynchronous and not timed against `hclk` (doc/integration.rst).
 
 ## Documents
 
