@@ -166,7 +166,7 @@ column's north band, stood alone from iteration 21 to 29.
    * - after round 2
      - -4.2
      - +3.5
-   * - closing ECO (53 flat hold pins, 35 cells), extracted
+   * - closing ECO (34 flat hold pins, 35 cells), extracted
      - +0.8
      - +3.2
    * - sign-off
@@ -209,7 +209,7 @@ slice's sign-off, ran the top's sign-off again and then the own checks:
    flat-timing    PASS  803 s
    make signoff: PASS
 
-Flat timing met setup and hold in both modes at both corners:
+Flat timing met setup at SS and hold at SS and FF in both modes:
 
 .. code-block:: text
 

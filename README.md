@@ -10,7 +10,7 @@ The picture is the final top of the build of commit 1db65ad (`make top-route-pic
 
 The RTL changed after release 1.0 (commit 2f64077) to mend two faults that failing tests showed: the metadata data banks keep two open words and queue four updates, so that hits sustain the line rate where updates alternate between words of one bank or streams change word in one bank (`md_rate`), and a register write cut by `hresetn` no longer crosses to the core with the reset cycle's data (`ahb_cut`). The port budget check of flat timing now fails on a group outside its budget, and CI holds the top's placed design and settings to its floorplan and scan targets.
 
-Both levels were rebuilt on this RTL from an empty build folder (runs/anser_md_banks.rst). On commit 1db65ad, `make signoff` ended in PASS: SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), both with `lock` compared; flat timing meets setup and hold in both modes at both corners with every slice port group within its budget; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. The slice's stages were built at commit b19c8fe and kept, since their inputs have not changed; the top was built from synthesis at commit 7198292 and its stages are unchanged since. The top's first sign-off on this build failed only `record`, whose figures the new banks had moved; they were written to runs/signoff.csv by `signoff run --record` on the same databases, and the second run passed. `signoff run --release` was not run on this build. Later commits change only documents and run records. Every figure below is from this build, unless it names release 1.0.
+Both levels were rebuilt on this RTL from an empty build folder (runs/anser_md_banks.rst). On commit 1db65ad, `make signoff` ended in PASS: SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), both with `lock` compared; flat timing meets setup at SS and hold at SS and FF in both modes, with every slice port group within its budget; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. The slice's stages were built at commit b19c8fe and kept, since their inputs have not changed; the top was built from synthesis at commit 7198292 and its stages are unchanged since. The top's first sign-off on this build failed only `record`, whose figures the new banks had moved; they were written to runs/signoff.csv by `signoff run --record` on the same databases, and the second run passed. `signoff run --release` was not run on this build. Commit d6ead7b lists the two open misses in signoff/pending, which the sign-off runs read; `make signoff` of that commit was started to run both sign-offs again on the same databases, and its result is not in this README. Other later commits change only documents and run records. Every figure below is from this build, unless it names release 1.0.
 
 The RTL was frozen at commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd, and has changed since only for the two mends above (commits f78f930 and 7198292). An RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), and the top 397.656 x 175.5 um (69,788.6 um2). The top's column was sized at 48% at freeze and keeps that width, 132.246 um, so the new banks raise its utilization at synthesis to 49.3% (doc/design_review.rst, rows W1 and F1).
 
@@ -32,25 +32,25 @@ The RTL was frozen at commit a206f77 (the metadata controller's set read), toget
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | slice and top sign-off, `mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 402 (28,280 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-All figures come from the build of commit 1db65ad: the sign-off runs of its `make signoff`, `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks of `make signoff`. runs/signoff.csv holds the top's figures of this build and the slice's bench figures of this RTL, recorded with `--record`, and the `record` check passed at both levels. `make ci` passed (exit status 0) in clean clones with an empty HOME on commits eaabdd3 and fd1c04a, run with `TOP_THREADS=4 SLICE_THREADS=2` beside the build. `make handoff` was not run on this build.
+All figures come from the build of commit 1db65ad: the sign-off runs of its `make signoff`, `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks of `make signoff`. runs/signoff.csv holds the top's figures of this build and the slice's bench figures of commit 71e5ad7 (queues of three, workload 998, one-bank 504), within 2% of this build's (1000, 505), all recorded with `--record`, and the `record` check passed at both levels. `make ci` passed (exit status 0) in clean clones with an empty HOME on commits eaabdd3 and fd1c04a, run with `TOP_THREADS=4 SLICE_THREADS=2` beside the build. `make handoff` was not run on this build.
 
 Closed:
-- One `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check (the build above). No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (53 pins on this build, 34 of them given a delay cell, the rest having one).
+- One `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check (the build above). No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (34 pins on this build, each given a delay cell).
 - The bus plan check (`make bus-plan`) holds the routed top and the final slice to the plan's table bus by bus: stations, feedthroughs per instance, layers and pins, repeater count, spacing and end cells. It passes all 132 checks on this build. The causes of the 11 misses on the build of a5cf432 are fixed in the flow: the slice's repeater strips are released after global placement, each feedthrough wire's end cells are fixed on the band site nearest their pin, and the top blocks M7 over the slices (runs/anser_bus_plan.rst). Its self-test edits the databases in 34 ways and missed none on the release 1.0 build; it was not run on this build.
 - The testbench passes at both levels, with coverage and mutant bars met, and measures the line rate on metadata hits (`md_rate`, with two words of one bank in turn, two streams, steps on three way layouts and random lines) and writes cut by `hresetn` (`ahb_cut`). It checks the exact edge at which the L2 ports open after a core reset, and the four-state run drives every input X wherever the specification says it is not sampled, on the RTL and on the top's logic mapped to gates (doc/testplan.rst).
 - The slice passes sign-off: routing, DRC, LVS, electrical, timing in both modes at the slow and fast corners, equivalence, gate-level simulation, crossings, power, IR drop and placement. Its corridor bands are fed by M6 pairs, and a third M5 pair crosses each compressed register file.
 - The top passes the same checks with the slices' views and layouts, at setup +12.9 ps and hold +3.3 ps, with no slew or capacitance violator in sign-off. The repair rounds left -4.2 ps of setup on the flow's extraction, which the closing ECO closes by sizing the cells of the failing paths on the routed parasitics. Its own measure listed one slew of 320.08 ps against 320 ps, which sign-off's `electrical` does not see.
 - Every ECO route ends in its first try with no markers. The pin-access stops (DRT-1231) came from the incremental router's box edges cutting a wire's end off from its pin's access points; the flow drops such wires before each ECO route.
 - The repair rounds list violators with the worst-pins form and split slew and capacitance violators' loads on the extraction. Their incremental global route may pass a congested north band, which had stopped round 2.
-- Flat timing meets setup and hold in both modes at SS and FF, the core reset's release into the slices included, and the four joined buses hold on it. The slice port budgets (`ftc_ing` 440 ps, scan inputs 720 ps and 4,220 ps) cover flat timing of this build (402 ps, 713 ps and 4,207 ps), and so do the `cfg` inputs (481 of 540 ps) and the `ftc_ing_credit` output (151 of 170 ps) in both modes. The check fails on any group outside its budget (`tests/port_budgets/run.sh`). Flat timing builds its pin table with the clock reconvergence credit off, since a pin's required time had kept another path's credit and read the credit outputs 36 ps low in func (doc/design_review.rst, row E1).
+- Flat timing meets setup at SS and hold at SS and FF in both modes, the core reset's release into the slices included, and the four joined buses hold on it. The slice port budgets (`ftc_ing` 440 ps, scan inputs 720 ps and 4,220 ps) cover flat timing of this build (402 ps, 713 ps and 4,207 ps), and so do the `cfg` inputs (481 of 540 ps) and the `ftc_ing_credit` output (151 of 170 ps) in both modes. The check fails on any group outside its budget (`tests/port_budgets/run.sh`). Flat timing builds its pin table with the clock reconvergence credit off, since a pin's required time had kept another path's credit and read the credit outputs 36 ps low in func (doc/design_review.rst, row E1).
 - The own IR measure counts power as sign-off does and reads sign-off's drop to within 0.005 points at both levels. The metadata controller's look-ahead set read is checked by an assertion over every bench run (`make lookahead`).
 - CI holds the top's global placement and settings to the floorplan and scan targets (`scripts/check_floorplan_top.tcl`), and the top's floorplan keeps the frozen outline at any cell count. The check passes on this build's global placement, and its self-test catches each of its twelve edits of that database and the settings.
 
 Open:
-- The metadata hit rate stays under 950 lines per 1,000 cycles where many consecutive words of a stream lie in one data bank, which the bank's single port without a write mask cannot serve faster: 941 at steps 4 and 8 with runs of four consecutive words in one bank (a scratch bench, not in the testbench), 800, 889, 941 and 969 at steps 8, 4, 2 and 1 with every word in one bank, and one update per two cycles for a run of new words of one bank (`metadata`, 505). The interface specification states the bank rule that gives these rates (*Metadata cache*).
+- The metadata hit rate stays under 950 lines per 1,000 cycles where many consecutive words of a stream lie in one data bank, which the bank's single port without a write mask cannot serve faster: 941 at steps 4 and 8 with runs of four consecutive words in one bank (a scratch bench, not in the testbench), 800, 889, 941 and 969 at steps 8, 4, 2 and 1 with every word in one bank, and one update per two cycles for a run of new words of one bank (`metadata`, 505). The interface specification states the bank rule that gives these rates (*Metadata cache*), and signoff/pending lists the miss.
 - The slice's bus inputs are timed with a BUFx4 drive, where flat timing read slews of up to 287 ps just inside them; flat timing times them at their real slews. The control and scan inputs take an HB1xp67 for setup, and the slice's views hold the top to that slew at the timed ones.
 - The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 360 ps of the 410 ps budget on this build.
-- The global route's estimate of the worst path lies 28.3 ps from the extraction of the detailed route on this build (-74.4 ps against -102.7 ps), outside the goal of about 20 ps (11.0 ps on release 1.0).
+- The global route's estimate of the worst path lies 28.3 ps from the extraction of the detailed route on this build (-74.4 ps against -102.7 ps), outside the goal of about 20 ps (11.0 ps on release 1.0), listed in signoff/pending.
 - The repair rounds judge the nets that they touch on placement estimates, which read up to 28 ps better than the extraction of their route on this build (+10.0 ps against -17.7 ps after round 1, +10.3 ps against -4.2 ps after round 2); the closing ECO's sizing on the extraction takes up what is left, but cannot add buffers once a cell has changed in its session (EST-0104). The repair rounds judge only func at SS and FF, and from the second round on repair setup without buffering, to avoid RSZ-0074. The slice's ECO stage makes one round of swaps in one session, which can read setup too well on nets that it touched; sign-off extracts afresh.
 - The repair rounds' routes are slow where their split buffers stand in the column's north band (1,386 s for round 1's route on this build). A stopped build resumes after the last finished round (a note per round with the stage key's hash, `flow/anser_top/eco_rounds.sh`), and runs a round again when its database or parasitics are gone. The resume was tried with stand-in tools only, not on a real stop.
 - The closing ECO's stage key hashes the slice's parasitics file whole, and its header carries the date of extraction, so any rebuild of the slice's final stage reruns the top's closing ECO (about 53 minutes) even when the parasitics are unchanged. The slice's GDS of the release 1.0 build also differed from that of 32565ef in 744 bytes of 46.6 MB, with the same layout figures, and the top's GDS merge counts that as a change.
