@@ -228,3 +228,10 @@ TEST PASS: every case caught``).
 
 Not run on this build: ``signoff run --release``, ``make handoff`` and the bus
 plan check's self-test.
+
+Commit d6ead7b adds two rows of the project's own to signoff/pending, which
+the sign-off runs read. ``make signoff`` of that commit kept every stage and
+ran both sign-offs and the own checks again: slice SIGNOFF PASS with 29
+checks (564 s), top SIGNOFF PASS with 30 (1,879 s), flat timing met in both
+modes (961 s), scan, measures and bus plan passed, with the figures above,
+and ``make signoff: PASS``.

@@ -10,7 +10,7 @@ The picture is the final top of the build of commit 1db65ad (`make top-route-pic
 
 The RTL changed after release 1.0 (commit 2f64077) to mend two faults that failing tests showed: the metadata data banks keep two open words and queue four updates, so that hits sustain the line rate where updates alternate between words of one bank or streams change word in one bank (`md_rate`), and a register write cut by `hresetn` no longer crosses to the core with the reset cycle's data (`ahb_cut`). The port budget check of flat timing now fails on a group outside its budget, and CI holds the top's placed design and settings to its floorplan and scan targets.
 
-Both levels were rebuilt on this RTL from an empty build folder (runs/anser_md_banks.rst). On commit 1db65ad, `make signoff` ended in PASS: SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), both with `lock` compared; flat timing meets setup at SS and hold at SS and FF in both modes, with every slice port group within its budget; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. The slice's stages were built at commit b19c8fe and kept, since their inputs have not changed; the top was built from synthesis at commit 7198292 and its stages are unchanged since. The top's first sign-off on this build failed only `record`, whose figures the new banks had moved; they were written to runs/signoff.csv by `signoff run --record` on the same databases, and the second run passed. `signoff run --release` was not run on this build. Commit d6ead7b lists the two open misses in signoff/pending, which the sign-off runs read; `make signoff` of that commit was started to run both sign-offs again on the same databases, and its result is not in this README. Other later commits change only documents and run records. Every figure below is from this build, unless it names release 1.0.
+Both levels were rebuilt on this RTL from an empty build folder (runs/anser_md_banks.rst). On commit 1db65ad, `make signoff` ended in PASS: SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), both with `lock` compared; flat timing meets setup at SS and hold at SS and FF in both modes, with every slice port group within its budget; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. The slice's stages were built at commit b19c8fe and kept, since their inputs have not changed; the top was built from synthesis at commit 7198292 and its stages are unchanged since. The top's first sign-off on this build failed only `record`, whose figures the new banks had moved; they were written to runs/signoff.csv by `signoff run --record` on the same databases, and the second run passed. `signoff run --release` was not run on this build. Commit d6ead7b lists the two open misses in signoff/pending, which the sign-off runs read, so `make signoff` of that commit ran both sign-offs and the own checks again on the same databases: PASS, with the same verdicts and figures. Other later commits change only documents and run records. Every figure below is from this build, unless it names release 1.0.
 
 The RTL was frozen at commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd, and has changed since only for the two mends above (commits f78f930 and 7198292). An RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), and the top 397.656 x 175.5 um (69,788.6 um2). The top's column was sized at 48% at freeze and keeps that width, 132.246 um, so the new banks raise its utilization at synthesis to 49.3% (doc/design_review.rst, rows W1 and F1).
 
