@@ -434,8 +434,9 @@ two updates of one metadata word                        applied in fabric order;
 a fill and an update of one word                        the update waits for the fill and is applied to the filled word
 flush or invalidate during traffic                      updates posted before the command are included; updates of
                                                         lines accepted after the CMD write completes come after it;
-                                                        the point is free for lines in flight; L2 and fabric traffic
-                                                        wait while the command runs and then go on
+                                                        the point is free for lines in flight; new updates wait
+                                                        while the command runs, so L2 and fabric traffic stop once
+                                                        the update queue is full and go on after the command
 AHB access to a core register during a core reset       ERROR, no effect
 AHB access in the first cycle after CORE_READY rises    served normally
 AHB access in the first cycle after hresetn rises       served normally
