@@ -1652,9 +1652,10 @@ module anser_tb;
   end
 
   // Fill any filler words and then every word once into an empty cache, then send the stream with
-  // line n on port n % 2 and count the lines accepted over the window
+  // line n on port n % 2 and count the lines accepted over the window, which opens once 128 lines
+  // and then warmup cycles have passed
   task automatic rate_case(string name, bit [35:0] fillers[$], bit [35:0] fill_words[$], logic [40:0] stream[$],
-                           int window, bit alternate, output int rate);
+                           int window, bit alternate, output int rate, input int warmup = 0);
     int unsigned start_misses;
     int unsigned start_requests;
     int unsigned start_accepted;
@@ -1678,6 +1679,7 @@ module anser_tb;
     start_accepted = scoreboard.lines_accepted;
     foreach (stream[n]) send(n % 2, stream[n], rate_lines[n % 256]);
     while (scoreboard.lines_accepted < start_accepted + 128) @(posedge core_clk);
+    cycles(warmup);
     #0.2;
     if (scoreboard.md_requests != start_requests) fail($sformatf("%s: metadata requests before the window", name));
 
@@ -1742,12 +1744,58 @@ module anser_tb;
     end
   endtask
 
+  // Draw the first words of N regions of 32 words each, until no set holds more than four of their
+  // words. The layouts come from a fixed xorshift sequence, so that every run measures the same ones.
+  function automatic void draw_regions(int count, inout bit [31:0] state, output bit [35:0] firsts[$]);
+    int per_set [256];
+    bit full;
+    do begin
+      firsts.delete();
+      foreach (per_set[s]) per_set[s] = 0;
+      for (int r = 0; r < count; r++) begin
+        bit [35:0] first;
+        for (int half = 0; half < 2; half++) begin
+          state ^= state << 13;
+          state ^= state >> 17;
+          state ^= state << 5;
+          first = {first[17:0], state[17:0]};
+        end
+        firsts.push_back(first);
+      end
+      full = 1'b0;
+      foreach (firsts[r]) begin
+        for (int j = 0; j < 32; j++) per_set[8'(firsts[r] + 36'(j))]++;
+      end
+      foreach (per_set[s]) if (per_set[s] > 4) full = 1'b1;
+    end while (full);
+  endfunction
+
+  // N sequential streams over their own regions, taken in turn: fill word j of every region in
+  // turn, then send line k of every stream in turn, each stream wrapping at the end of its region
+  task automatic interleaved_rate_case(string name, int count, bit [35:0] firsts[$], int window, output int rate);
+    bit [35:0] no_fillers[$];
+    bit [35:0] words[$];
+    logic [40:0] stream[$];
+    for (int j = 0; j < 32; j++) begin
+      foreach (firsts[r]) words.push_back(firsts[r] + 36'(j));
+    end
+    for (int n = 0; n < window + 1024; n++) begin
+      stream.push_back({firsts[n % count], 5'd0} + 41'((n / count) % 1024));
+    end
+    progress($sformatf("%s: regions from words %p", name, firsts));
+    rate_case(name, no_fillers, words, stream, window, 1'b0, rate, 300);
+  endtask
+
   task automatic test_md_rate();
     // region pairs of the two sequential streams, as first line addresses
     logic [40:0] pairs [2][2] = '{'{41'h2_1F00, 41'h2_3000}, '{41'h3_4000, 41'h3_6A00}};
     int steps [3] = '{2, 4, 8};
     localparam int PAIR_WINDOW = 8000;
     localparam int WINDOW = 3000;
+    localparam int INTERLEAVED_WINDOW = 4000;
+    int stream_counts [4] = '{3, 4, 6, 8};
+    int layouts;
+    bit [31:0] layout_state;
     bit [35:0] no_fillers[$];
     bit [35:0] words[$];
     logic [40:0] stream[$];
@@ -1823,6 +1871,20 @@ module anser_tb;
       if (rate < worst) worst = rate;
       mixed_rate_case($sformatf("md_rate_step_%0d_paired", steps[s]), steps[s], paired, WINDOW, rate);
       if (rate < worst) worst = rate;
+    end
+
+    // Several sequential streams at regions drawn at random, taken in turn
+    progress("3, 4, 6 and 8 interleaved sequential streams");
+    if (!$value$plusargs("layouts=%d", layouts)) layouts = 3;
+    if (!$value$plusargs("layout_seed=%d", layout_state)) layout_state = 32'h2545_F491;
+    for (int layout = 0; layout < layouts; layout++) begin
+      foreach (stream_counts[c]) begin
+        bit [35:0] firsts[$];
+        draw_regions(stream_counts[c], layout_state, firsts);
+        interleaved_rate_case($sformatf("md_rate_interleaved_%0d_layout_%0d", stream_counts[c], layout),
+                              stream_counts[c], firsts, INTERLEAVED_WINDOW, rate);
+        if (rate < worst) worst = rate;
+      end
     end
 
     $display("FIGURE md_rate_lines_per_kcycle %0d", worst);

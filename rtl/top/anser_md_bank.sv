@@ -1,6 +1,8 @@
 // Metadata data bank update port
 
-module anser_md_bank (
+module anser_md_bank #(
+  parameter int OPEN_WORDS = 6
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -22,28 +24,30 @@ module anser_md_bank (
   input  logic [63:0]   ram_rdata
 );
 
-  logic [14:0]   queue_q [4];
-  logic [1:0]    head_q;
-  logic [2:0]    count_q;
-  logic          push;
-  logic          head_valid;
-  logic [7:0]    head_row;
-  logic [4:0]    head_pos;
-  logic [1:0]    head_code;
-  logic          reading_q;
-  logic          fill_word_q;
-  logic [1:0]    open_valid_q;
-  logic [1:0]    write_word;
-  logic [7:0]    row_q [2];
-  logic [63:0]   data_q [2];
-  logic [1:0]    open_hit;
-  logic          hit_word;
-  logic          victim;
-  logic          older_q;
-  logic          start;
-  logic          write;
-  logic [63:0]   base;
-  logic [63:0]   code_mask;
+  localparam int COUNT_BITS = $clog2(OPEN_WORDS + 1);
+
+  logic [14:0]            queue_q [4];
+  logic [1:0]             head_q;
+  logic [2:0]             count_q;
+  logic                   push;
+  logic                   head_valid;
+  logic [7:0]             head_row;
+  logic [4:0]             head_pos;
+  logic [1:0]             head_code;
+  logic                   reading_q;
+  logic [OPEN_WORDS-1:0]  fill_word_q;
+  logic [OPEN_WORDS-1:0]  open_valid_q;
+  logic [OPEN_WORDS-1:0]  write_word;
+  logic [7:0]             row_q [OPEN_WORDS];
+  logic [63:0]            data_q [OPEN_WORDS];
+  logic [COUNT_BITS-1:0]  since_q [OPEN_WORDS];
+  logic [OPEN_WORDS-1:0]  open_hit;
+  logic [OPEN_WORDS-1:0]  victim;
+  logic                   start;
+  logic                   write;
+  logic [63:0]            open_data;
+  logic [63:0]            base;
+  logic [63:0]            code_mask;
 
   // Queue four updates, so that the reads of new words do not hold up stage 3
   assign push_ready = count_q != 3'd4;
@@ -69,20 +73,37 @@ module anser_md_bank (
     end
   end
 
-  // Two open words mirror their bank rows. Every update writes its row through, so the bank is
-  // current whenever no read is in flight. An update to another row reads it first, into the
-  // word used less recently.
-  for (genvar w = 0; w < 2; w++) begin : g_match
+  // Open words mirror their bank rows. Every update writes its row through, so the bank is
+  // current whenever no read is in flight. An update to another row reads it first.
+  for (genvar w = 0; w < OPEN_WORDS; w++) begin : g_match
     assign open_hit[w] = open_valid_q[w] & (row_q[w] == head_row);
   end
 
-  assign hit_word = open_hit[1];
-  assign victim = ~open_valid_q[0] ? 1'b0 : ~open_valid_q[1] ? 1'b1 : older_q;
+  // A read fills an empty word, else the lowest word that none of the bank's last OPEN_WORDS
+  // writes has used. When each word was written since, the new row is written without being
+  // kept, so that more rows in turn than open words do not displace each other.
+  always_comb begin
+    victim = '0;
+    for (int w = OPEN_WORDS - 1; w >= 0; w--) begin
+      if (since_q[w] == COUNT_BITS'(OPEN_WORDS)) victim = OPEN_WORDS'(1) << w;
+    end
+    for (int w = OPEN_WORDS - 1; w >= 0; w--) begin
+      if (!open_valid_q[w]) victim = OPEN_WORDS'(1) << w;
+    end
+  end
+
   assign start = head_valid & ~reading_q & ~|open_hit;
   assign write = reading_q | (head_valid & |open_hit);
 
+  always_comb begin
+    open_data = '0;
+    for (int w = 0; w < OPEN_WORDS; w++) begin
+      open_data = open_data | ({64{open_hit[w]}} & data_q[w]);
+    end
+  end
+
   assign code_mask = 64'd3 << (2 * head_pos);
-  assign base = reading_q ? ram_rdata : data_q[hit_word];
+  assign base = reading_q ? ram_rdata : open_data;
   assign ram_wdata = (base & ~code_mask) | ({62'd0, head_code} << (2 * head_pos));
 
   assign ram_ce = start | write;
@@ -90,20 +111,29 @@ module anser_md_bank (
   assign ram_addr = head_row;
   assign idle = ~head_valid;
 
+  // Count the bank writes since each word was last written, up to OPEN_WORDS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading_q <= 1'b0;
-      open_valid_q <= 2'b00;
-      older_q <= 1'b0;
+      open_valid_q <= '0;
+      for (int w = 0; w < OPEN_WORDS; w++) begin
+        since_q[w] <= COUNT_BITS'(OPEN_WORDS);
+      end
     end else begin
       reading_q <= start;
       if (forget) begin
-        open_valid_q <= 2'b00;
+        open_valid_q <= '0;
       end else if (write) begin
         open_valid_q <= open_valid_q | write_word;
       end
       if (write) begin
-        older_q <= ~write_word[1];
+        for (int w = 0; w < OPEN_WORDS; w++) begin
+          if (write_word[w]) begin
+            since_q[w] <= '0;
+          end else if (since_q[w] != COUNT_BITS'(OPEN_WORDS)) begin
+            since_q[w] <= since_q[w] + 1'b1;
+          end
+        end
       end
     end
   end
@@ -115,10 +145,10 @@ module anser_md_bank (
     end
   end
 
-  assign write_word = reading_q ? {fill_word_q, ~fill_word_q} : open_hit;
+  assign write_word = reading_q ? fill_word_q : open_hit;
 
   // Keep each written word
-  for (genvar w = 0; w < 2; w++) begin : g_word
+  for (genvar w = 0; w < OPEN_WORDS; w++) begin : g_word
     logic        word_clk;
     logic [7:0]  word_row_q;
     logic [63:0] word_data_q;
