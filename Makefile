@@ -230,7 +230,7 @@ bus-plan: $(TOP)/final.odb $(SLICE)/final.odb
 signoff:
 	BUILD=$(BUILD) MAKE="$(MAKE)" bash scripts/signoff.sh
 
-.PHONY: ci ci-bench ci-early fourstate lookahead port-budgets-selftest docs scan-slice scan-top flat-timing measure-slice measure-top
+.PHONY: ci ci-bench ci-early fourstate lookahead md-rate-one-bank port-budgets-selftest docs scan-slice scan-top flat-timing measure-slice measure-top
 
 # Targets that sign-off does not measure. The slice's utilization target
 # holds for the placed slice, before the tree and repair add their cells.
@@ -267,6 +267,10 @@ fourstate:
 
 lookahead:
 	BUILD_DIR=$(BUILD)/tb bash tests/lookahead/run.sh
+
+# Streams over words of one bank, a listed miss, so not part of ci
+md-rate-one-bank:
+	BUILD_DIR=$(BUILD)/tb bash tests/md_rate_one_bank/run.sh
 
 port-budgets-selftest:
 	bash tests/port_budgets/run.sh

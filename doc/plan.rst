@@ -224,19 +224,26 @@ set per row, and way *w* of set *s* is stored in bank *w* ^ *f(s)*, with
 *f(s)* = *s*\ [1:0] ^ *s*\ [3:2] ^ *s*\ [5:4] ^ *s*\ [7:6]. The four ways of a
 set therefore lie in four different banks, and a power-of-two stride of words
 spreads over the banks. The data macros have no write mask, so each update is
-a read-modify-write of one 64-bit word. Each bank keeps its two most recently
-written words open in flops and writes every update through, so the macro is
-current whenever no read is in flight. An update to an open word is merged and
-written in one cycle. An update to another word reads its row in one cycle and
-writes it in the next, into the open word written less recently. A
-four-entry queue in front of each bank absorbs those extra cycles while
-stage 3 hands hits to the banks in order. The cache therefore sustains one
-update per cycle for hits that alternate between two words of one bank and for
-sequential and strided streams whose new words fall in another bank. A new
-word in the bank that takes every update costs one cycle, so two sequential
-streams whose current words share a bank run at about 32 lines in 33 cycles.
-A run of hits that opens a new word of one bank on every update takes two
-cycles each, which is the bank port's limit.
+a read-modify-write of one 64-bit word. Each bank keeps six open words in
+flops and writes every update through, so the macro is current whenever no
+read is in flight. An update to an open word is merged and written in one
+cycle. An update to another word reads its row in one cycle and writes it in
+the next. The read fills a free open word, or else the lowest one that none of
+the bank's last six writes used (a 3-bit count per word). When every open word
+was written that recently, the row is written without being kept, so that
+seven or more rows of one bank taken in turn leave six open rather than
+displacing each other at every update. A four-entry queue in front of each
+bank absorbs the read cycles while stage 3 hands hits to the banks in order.
+
+The cache therefore sustains one update per cycle for sequential streams taken
+in turn while no bank holds the current words of more than six of them. With
+random regions, three to eight streams spread their current words over the
+four banks, but three or more often meet in one bank for a stretch of words,
+which two open words could not serve. A new word in a bank that takes every
+update still costs one cycle, so two sequential streams whose current words
+share a bank run at about 32 lines in 33 cycles, and a run of hits that opens
+a new word of one bank on every update takes two cycles each, which is the
+bank port's limit.
 
 The control registers (``CTRL``, ``STATUS``, ``CMD`` and the counters) exist
 only in the core domain. `Clocks, resets and modes`_ describes the crossing.
@@ -574,8 +581,8 @@ its second pass (*Top route, first pass*). At 48% the same growth leaves about
 * width: (cells + 4,213) / 0.48 / 174.42, rounded up to sites, which gives
   132.246 um, built from x 132.704 to 264.952 um between the slices'
   channels (113.6 um at 56% in *Top placement*)
-* the two-word metadata banks add about 310 um² of cells after the scan
-  swap (7,170 um² in all), which fill 49.3% of the column at synthesis
+* the six-word metadata banks add about 920 um² of cells after the scan
+  swap (7,784 um² in all), which fill 52.0% of the column at synthesis
 
 Of those cells, the 34,891 logic cells (11,764 flops and 317 clock gates among
 them) hold 6,055 um² at synthesis (*Top placement*). The pins do not set the

@@ -48,7 +48,11 @@ Run               Cases
                   line steps of 2, 4 and 8, and random lines over 128 words,
                   and the same stream over words that filler words push into
                   higher ways, placed by a hash of the set or so that every
-                  second word change stays in one bank
+                  second word change stays in one bank; and 3, 4, 6 and 8
+                  sequential streams taken in turn over regions of 32 words
+                  on three layouts drawn from a fixed sequence, with 300
+                  cycles of warm-up and a window of 4,000 (``+layouts=``
+                  and ``+layout_seed=`` sweep more layouts)
 ``ahb_cut``       ``hresetn`` of 1 to 3 cycles cutting a write to ``CTRL``,
                   ``STATUS`` or ``CMD`` after each of edges 0 to 11 of its data
                   phase, with other ``HWDATA`` during the reset, and the

@@ -1786,6 +1786,30 @@ module anser_tb;
     rate_case(name, no_fillers, words, stream, window, 1'b0, rate, 300);
   endtask
 
+  // One stream at line steps of 1 to 8 over words that all lie in one bank, or in runs of four
+  // consecutive words of one bank. The bank port cannot serve these at the line rate, so they
+  // stand apart from the sign-off runs (+test=md_rate +one_bank).
+  task automatic test_md_rate_one_bank();
+    int steps [4] = '{1, 2, 4, 8};
+    int one_bank [256];
+    int runs_of_four [256];
+    int rate;
+    int worst;
+
+    worst = 1000;
+    foreach (one_bank[s]) begin
+      one_bank[s] = data_bank(s, 0);
+      runs_of_four[s] = data_bank(s, 0) ^ ((s >> 2) & 3);
+    end
+    foreach (steps[s]) begin
+      mixed_rate_case($sformatf("md_rate_one_bank_step_%0d", steps[s]), steps[s], one_bank, 3000, rate);
+      if (rate < worst) worst = rate;
+      mixed_rate_case($sformatf("md_rate_runs_of_four_step_%0d", steps[s]), steps[s], runs_of_four, 3000, rate);
+      if (rate < worst) worst = rate;
+    end
+    $display("FIGURE md_rate_one_bank_lines_per_kcycle %0d", worst);
+  endtask
+
   task automatic test_md_rate();
     // region pairs of the two sequential streams, as first line addresses
     logic [40:0] pairs [2][2] = '{'{41'h2_1F00, 41'h2_3000}, '{41'h3_4000, 41'h3_6A00}};
@@ -1813,6 +1837,11 @@ module anser_tb;
     md_memory.latency_min = 1;
     md_memory.latency_max = 2;
     worst = 1000;
+    if ($test$plusargs("one_bank")) begin
+      test_md_rate_one_bank();
+      final_checks();
+      return;
+    end
 
     // Both words stand in way 0 of a set that hashes to bank 0
     progress("words in sets 0 and 5 alternating");
