@@ -1820,6 +1820,8 @@ module anser_tb;
     int stream_counts [4] = '{3, 4, 6, 8};
     int layouts;
     bit [31:0] layout_state;
+    bit [35:0] meet_eight[$];
+    bit [35:0] meet_seven[$];
     bit [35:0] no_fillers[$];
     bit [35:0] words[$];
     logic [40:0] stream[$];
@@ -1915,6 +1917,17 @@ module anser_tb;
         if (rate < worst) worst = rate;
       end
     end
+
+    // Two drawn layouts kept by their first words: the current words of all eight streams lie in
+    // one bank at word 10 of the first, and those of seven at word 5 of the second
+    meet_eight = '{36'h9_7748_C8A6, 36'h4_2273_11C9, 36'hD_2C21_B779, 36'h3_FBF1_80DB,
+                   36'h7_D699_B96C, 36'hD_1A8B_3067, 36'hF_FCD9_4E68, 36'h7_B50A_2AB8};
+    meet_seven = '{36'h6_E2F9_29A9, 36'hF_841F_711C, 36'h9_2990_3053, 36'hB_60B9_8157,
+                   36'hE_61B0_3643, 36'hA_9DBD_9E12, 36'h6_727E_9504, 36'hA_0E34_8AB8};
+    interleaved_rate_case("md_rate_interleaved_8_eight_in_one_bank", 8, meet_eight, INTERLEAVED_WINDOW, rate);
+    if (rate < worst) worst = rate;
+    interleaved_rate_case("md_rate_interleaved_8_seven_in_one_bank", 8, meet_seven, INTERLEAVED_WINDOW, rate);
+    if (rate < worst) worst = rate;
 
     $display("FIGURE md_rate_lines_per_kcycle %0d", worst);
     final_checks();

@@ -24,7 +24,8 @@ module anser_md_bank #(
   input  logic [63:0]   ram_rdata
 );
 
-  localparam int COUNT_BITS = $clog2(OPEN_WORDS + 1);
+  localparam int FILL_AGE = OPEN_WORDS + 1;
+  localparam int COUNT_BITS = $clog2(FILL_AGE + 1);
 
   logic [14:0]            queue_q [4];
   logic [1:0]             head_q;
@@ -79,13 +80,14 @@ module anser_md_bank #(
     assign open_hit[w] = open_valid_q[w] & (row_q[w] == head_row);
   end
 
-  // A read fills an empty word, else the lowest word that none of the bank's last OPEN_WORDS
+  // A read fills an empty word, else the lowest word that none of the bank's last FILL_AGE
   // writes has used. When each word was written since, the new row is written without being
-  // kept, so that more rows in turn than open words do not displace each other.
+  // kept, so that up to FILL_AGE + 1 rows in turn leave OPEN_WORDS of them open rather than
+  // displacing each other.
   always_comb begin
     victim = '0;
     for (int w = OPEN_WORDS - 1; w >= 0; w--) begin
-      if (since_q[w] == COUNT_BITS'(OPEN_WORDS)) victim = OPEN_WORDS'(1) << w;
+      if (since_q[w] == COUNT_BITS'(FILL_AGE)) victim = OPEN_WORDS'(1) << w;
     end
     for (int w = OPEN_WORDS - 1; w >= 0; w--) begin
       if (!open_valid_q[w]) victim = OPEN_WORDS'(1) << w;
@@ -111,13 +113,13 @@ module anser_md_bank #(
   assign ram_addr = head_row;
   assign idle = ~head_valid;
 
-  // Count the bank writes since each word was last written, up to OPEN_WORDS
+  // Count the bank writes since each word was last written, up to FILL_AGE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading_q <= 1'b0;
       open_valid_q <= '0;
       for (int w = 0; w < OPEN_WORDS; w++) begin
-        since_q[w] <= COUNT_BITS'(OPEN_WORDS);
+        since_q[w] <= COUNT_BITS'(FILL_AGE);
       end
     end else begin
       reading_q <= start;
@@ -130,7 +132,7 @@ module anser_md_bank #(
         for (int w = 0; w < OPEN_WORDS; w++) begin
           if (write_word[w]) begin
             since_q[w] <= '0;
-          end else if (since_q[w] != COUNT_BITS'(OPEN_WORDS)) begin
+          end else if (since_q[w] != COUNT_BITS'(FILL_AGE)) begin
             since_q[w] <= since_q[w] + 1'b1;
           end
         end
