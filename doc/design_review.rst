@@ -30,8 +30,10 @@ worked on the same flat timing read with the old and the new pin table and
 on the slice's sign-off reports of that build. Rows F1 to F3 come from an
 independent review of a first try of the metadata bank change (three open
 words), which was not adopted, and rows K1 to K3 from an independent review
-of the adopted two-word bank, worked on the RTL with unit, cache-level and
-top-level benches.
+of the two-word bank adopted then, worked on the RTL with unit, cache-level
+and top-level benches. Rows L1 to L4 come from an independent review of the
+six-word bank that replaced it, worked on the RTL with a unit bench, a cycle
+model over region layouts, the top-level bench and timing of its placement.
 
 Severity is high where data, order or configuration can be wrong, medium where
 a limit or a rate is missed, and low where the plan was inaccurate but the
@@ -53,11 +55,11 @@ or the flow step that covers the case.
        line rate.
      - high
      - Banked data arrays, dirty and pseudo-LRU bits in flops. Each bank
-       keeps its two last written words open and writes through, so a hit on
-       an open word takes one cycle, and a four-entry queue per bank absorbs
-       the extra cycle of a new word. The plan states the rates, with one
-       update per two cycles for a run of new words in one bank as the bank
-       port's limit.
+       keeps six words open and writes through, so a hit on an open word
+       takes one cycle, and a four-entry queue per bank absorbs the extra
+       cycle of a new word. The plan states the rates, with one update per
+       two cycles for a run of new words in one bank as the bank port's
+       limit.
      - ``workload`` (``FIGURE lines_per_kcycle``), ``md_rate`` (alternating
        words of one bank, two streams, strides, random hits), ``metadata``
        (strided hits, and new words in one bank at the stated limit)
@@ -967,8 +969,8 @@ follows the scale given above.
        about 780 um² in the column, which widened the die to 408.672 um at
        48% against the frozen 397.656 um.
      - medium
-     - Not adopted. The two-word bank adds about 50 um² a bank, and the flow
-       keeps the column at its frozen width.
+     - Not adopted. The flow now keeps the column at its frozen width, and
+       the six-word bank adopted later is as large (row L4).
      - top floorplan check in CI
    * - F2
      - In that try, X (set 0), Y (set 5) and one of eight other words of
@@ -1013,6 +1015,43 @@ follows the scale given above.
      - low
      - The plan's scan figures are those of the build on the new banks.
      - ``make scan-top``
+   * - L1
+     - Eight streams whose current words all lie in one bank at word 10 ran
+       at 938 lines per 1,000 cycles. With the count saturating at six, a
+       word still in use was the victim, and each fill evicted the next
+       word needed (eight rows of one bank in turn: no hit in 100,002
+       updates, 499 per 1,000).
+     - medium
+     - The count saturates at seven, and a read fills only a word at seven,
+       so up to eight rows in turn keep six open: 984 on that layout.
+     - ``md_rate`` (``md_rate_interleaved_8_eight_in_one_bank``)
+   * - L2
+     - ``md_rate`` could not tell the fill rule from others. A six-word bank
+       replaced by age, and one that fills from a count of four, passed it at
+       997, since its three drawn layouts never put more than five streams in
+       one bank. With seven streams in one bank the bank gives 998, and those
+       two give 907 and 877.
+     - medium
+     - ``md_rate`` adds the layouts of rows L1 and L2 by their first words.
+     - ``md_rate`` (``md_rate_interleaved_8_seven_in_one_bank``)
+   * - L3
+     - The interface specification, the plan and row R1 still described the
+       two-word bank, and a draft said that seven or more words of one bank
+       in turn keep six open, which fails at eight and nine.
+     - low
+     - They state six open words, the fill from a count of seven and up to
+       eight words in turn.
+     - document build
+   * - L4
+     - In unplaced synthesis a bank grows from 142.8 to 265.2 um², 216 to 530
+       flops and 2 to 6 clock gates, as large as the first try of row F1. The
+       column's utilization at synthesis rises from 49.3% to 52.0%, and the
+       growth that took 48% to 57% after the tree would give about 62%,
+       between the planned 57% and the 66% at which a first route failed.
+     - low
+     - The plan gives the new cells and utilization. The build on the
+       six-word banks is the check, and its record gives the route.
+     - top route, top sign-off
 
 The other changes held in the cases that were worked. An idle line takes at
 most 16 cycles at every slice position, against 19. At SLICE_WORDS = 4 the

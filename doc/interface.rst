@@ -303,18 +303,20 @@ Way *w* of set *s* is kept in data bank *w* ^ *f(s)*, where *f(s)* XORs the
 four 2-bit fields of *s*. Each bank keeps up to six words open and applies
 one hit per cycle to an open word. A hit to any other word takes one more
 cycle and opens its word, in a free place or in place of a word that none of
-the bank's last six updates used. When there is no such place, the hit is
-applied without opening its word, so that seven or more words of one bank
+the bank's last seven updates used. When there is no such place, the hit is
+applied without opening its word, so that up to eight words of one bank
 updated in turn keep six of them open. Hits go to the banks in order, and a
 bank that holds four waiting hits holds back the others. A miss or an
 invalidate closes every open word.
 
-Sequential streams taken in turn are therefore served from open words while
-no bank holds the current words of more than six of them. A run of hits that
-each open a new word of one bank is served at one every two cycles, and when
-one bank takes every update, as for a stream whose words all lie in one bank,
-each new word costs a cycle. When updates back up, the block holds back
-fabric lines, and then the L2 ports, until they drain.
+Sequential streams taken in turn therefore run at one update per cycle unless
+one bank takes every update, because a bank that holds the current words of up
+to eight of them serves six from open words and each of the others in two
+cycles. When one bank takes every update, as for a stream whose words all lie
+in one bank, each new word costs a cycle, and so does each update beyond six
+open words. A run of hits that each open a new word of one bank is served at
+one every two cycles. When updates back up, the block holds back fabric lines,
+and then the L2 ports, until they drain.
 
 Flush and invalidate
 ~~~~~~~~~~~~~~~~~~~~
