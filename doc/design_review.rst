@@ -1045,7 +1045,7 @@ follows the scale given above.
    * - L4
      - In unplaced synthesis a bank grows from 142.8 to 265.2 um², 216 to 530
        flops and 2 to 6 clock gates, as large as the first try of row F1. The
-       column's utilization at synthesis rises from 49.3% to 52.0%, and the
+       column's utilization at synthesis rises from 49.3% to 52.1%, and the
        growth that took 48% to 57% after the tree would give about 62%,
        between the planned 57% and the 66% at which a first route failed.
      - low

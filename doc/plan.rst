@@ -582,8 +582,8 @@ its second pass (*Top route, first pass*). At 48% the same growth leaves about
 * width: (cells + 4,213) / 0.48 / 174.42, rounded up to sites, which gives
   132.246 um, built from x 132.704 to 264.952 um between the slices'
   channels (113.6 um at 56% in *Top placement*)
-* the six-word metadata banks add about 920 um² of cells after the scan
-  swap (7,784 um² in all), which fill 52.0% of the column at synthesis
+* the six-word metadata banks add about 940 um² of cells after the scan
+  swap (7,801 um² in all), which fill 52.1% of the column at synthesis
 
 Of those cells, the 34,891 logic cells (11,764 flops and 317 clock gates among
 them) hold 6,055 um² at synthesis (*Top placement*). The pins do not set the
