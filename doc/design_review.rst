@@ -1050,7 +1050,8 @@ follows the scale given above.
        between the planned 57% and the 66% at which a first route failed.
      - low
      - The plan gives the new cells and utilization. The build on the
-       six-word banks is the check, and its record gives the route.
+       six-word banks had no global route overflow, reached 0 markers in
+       iteration 13 of its detailed route and passed the top's sign-off.
      - top route, top sign-off
 
 The other changes held in the cases that were worked. An idle line takes at

@@ -9,10 +9,11 @@ metadata cache and the register block. What the block does at its ports and
 registers is given in the interface specification, and how it is built in the
 plan.
 
-The figures in this guide come from the build of commit 1db65ad at both
-levels, and each one names the run that gave it. On that build both levels
-pass their full sign-off, the slice with 29 checks (setup +8.8 ps, hold
-+2.9 ps) and the top with 30 (setup +12.9 ps, hold +3.3 ps). Flat timing of
+The figures in this guide come from the build of the six-word metadata banks
+(RTL of commit 08845f6) at both levels, and each one names the run that gave
+it. On that build both levels pass their full sign-off with 29 checks, the
+slice at setup +8.8 ps and hold +2.9 ps and the top at setup +8.8 ps and hold
++4.8 ps. Flat timing of
 the top with its four slices meets setup at SS and hold at SS and FF in both
 modes, and every slice port group stays within its budget
 (``make flat-timing``).
@@ -265,10 +266,10 @@ and M8 where the rails and M8 straps end at the west and east edges. They are
 the ends of the grid rather than feed points, and the drop figures assume a
 feed on M9 alone.
 
-The top draws 308.46 mW at the typical corner on the testbench's sustained
+The top draws 310.13 mW at the typical corner on the testbench's sustained
 workload, each slice counted at the 65.44 mW of its own sign-off run (top
-sign-off, ``power``, build of commit 1db65ad). That is about 441 mA on each
-rail, or about 23 mA a strap. Both figures are estimates (see `Estimates`_).
+sign-off, ``power``, build of the six-word banks). That is about 443 mA on
+each rail, or about 23 mA a strap. Both figures are estimates (see `Estimates`_).
 
 The specification allows 3% of static drop on each rail. The two levels'
 drops add, because the top's drop is measured to the slices' M6 supply pins
@@ -286,9 +287,9 @@ to your grid. The measured drops leave part of it unused, as the table shows.
      - Unused of 3%
    * - ``VDD``
      - 0.885% (0.885%)
-     - 1.186% (1.186%)
-     - 2.07%
-     - 0.93 points (6.5 mV)
+     - 1.142% (1.137%)
+     - 2.03%
+     - 0.97 points (6.8 mV)
    * - ``VSS``
      - 0.881% (0.881%)
      - 1.395% (1.397%)
@@ -296,11 +297,11 @@ to your grid. The measured drops leave part of it unused, as the table shows.
      - 0.72 points (5.1 mV)
 
 The first figure in each cell is sign-off's ``ir`` check and the one in
-parentheses the project's own measure. All of them are from the build of
-commit 1db65ad, the slice's from its sign-off and ``make measure-slice`` and
-the top's from its sign-off and ``make measure-top``. The top's worst point
-for ``VDD`` is the input buffer of ``l2b_addr[23]`` at the north edge of the
-center column, and for ``VSS`` it lies in ``u_slice0``. The slice's worst
+parentheses the project's own measure. All of them are from the build of the
+six-word banks, the slice's from its sign-off and ``make measure-slice`` and
+the top's from its sign-off and ``make measure-top``. The top's worst points
+in sign-off lie in ``u_slice3`` for ``VDD`` and in ``u_slice0`` for
+``VSS``. The slice's worst
 points are at a raw-buffer register file. If your chip holds the block's cells
 to 3% from your supply, the unused part is what is left for your grid and for
 the run along each strap.
@@ -329,15 +330,15 @@ there either.
    * - ``core_clk``, top
      - 1.0 ns
      - 10 ns
-     - 381.2 / 283.5 / 229.0
-     - 34.7
+     - 391.0 / 291.3 / 235.4
+     - 24.2
      - 50
-     - 4,556
+     - 4,559
    * - ``hclk``, top
      - 2.0 ns
      - 10 ns
-     - 85.4 / 61.0 / 48.0
-     - 2.5
+     - 81.4 / 58.3 / 46.3
+     - 3.2
      - 100
      - 50
    * - ``core_clk``, inside each slice
@@ -350,15 +351,15 @@ there either.
 
 The arrival is counted from the clock pin of the level. Port skew is the
 largest distance of a port register's clock arrival from the mean. At TT and
-FF it is 32.7 and 31.4 ps for the top's ``core_clk``, 2.4 and 2.5 ps for
+FF it is 16.9 and 16.1 ps for the top's ``core_clk``, 2.8 and 2.7 ps for
 ``hclk``, and 39.5 and 38.3 ps in the slice. The figures are from the
-``clocks`` check of each level's sign-off on the build of commit 1db65ad.
+``clocks`` check of each level's sign-off on the build of the six-word banks.
 
 The port budgets count from the mean arrival, so your registers that talk to
 the block must see the ``core_clk`` edge when the block's registers do. Give
-your tree builder the block's ``core_clk`` pin as a sink with 381.2 ps of
-insertion delay at SS (283.5 ps at TT, 229.0 ps at FF), and its ``hclk`` pin
-with 85.4 ps (61.0 ps, 48.0 ps). The block's sign-off takes 30 ps of setup
+your tree builder the block's ``core_clk`` pin as a sink with 391.0 ps of
+insertion delay at SS (291.3 ps at TT, 235.4 ps at FF), and its ``hclk`` pin
+with 81.4 ps (58.3 ps, 46.3 ps). The block's sign-off takes 30 ps of setup
 and 8 ps of hold uncertainty on every clock, with 5% OCV, and it drives both
 clock pins, like every input, from a ``BUFx4_ASAP7_75t_R``.
 
@@ -484,7 +485,7 @@ The block has 72 scan chains, each in one clock domain, with chain *i*
 running from ``scan_in[i]`` to ``scan_out[i]``. Every flop is on a chain
 except the two stages of the core reset synchronizer and the first stages of
 three synchronizers. The figures are from ``make scan-top`` on the final
-netlists of the build of commit 1db65ad, which shifts a walking one, a walking
+netlists of the build of the six-word metadata banks (RTL of commit 08845f6), which shifts a walking one, a walking
 zero and random bits through every chain.
 
 .. list-table::
@@ -503,12 +504,12 @@ zero and random bits through every chain.
    * - 40 to 69
      - 30 in the top
      - ``core_clk``
-     - 392
+     - 433
      - true
    * - 70
      - 1 in the top
      - ``core_clk``
-     - 383
+     - 409
      - inverted
    * - 71
      - 1 in the top
@@ -516,11 +517,11 @@ zero and random bits through every chain.
      - 57
      - inverted
 
-The chains hold 28,280 scan flops. Note that ``scan_out[70]`` and
+The chains hold 29,536 scan flops. Note that ``scan_out[70]`` and
 ``scan_out[71]`` deliver the complement of what was shifted in.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and clock both ``core_clk``
-and ``hclk`` at 100 MHz. The longest chain, 402 flops, loads in 4.02 us. The
+and ``hclk`` at 100 MHz. The longest chain, 433 flops, loads in 4.33 us. The
 clock gates take ``scan_en`` as their test enable, so every flop shifts. Only
 the functional and shift modes are constrained. A capture cycle with
 ``test_mode`` at 1 and ``scan_en`` at 0 is not timed by the block's
@@ -541,9 +542,9 @@ views, and are therefore estimates.
 * The top's sign-off and the top's Liberty see each slice only through the
   slice's Liberty model, and the top's clock tree balances the slices' clock
   pins against the insertion delay in that model. Flat timing replaces the
-  model with the slice's netlist and SPEF. On the build of commit 1db65ad it
-  reads setup +8.8 ps in ``func`` at SS, hold +6.0 ps at SS and +3.3 ps at FF,
-  and hold in ``shift`` +0.3 ps at SS and +3.3 ps at FF
+  model with the slice's netlist and SPEF. On the build of the six-word banks
+  it reads setup +8.8 ps in ``func`` at SS, hold +11.0 ps at SS and +4.8 ps at
+  FF, and hold in ``shift`` +6.7 ps at SS and +4.8 ps at FF
   (``make flat-timing``).
 * The slice's sign-off drives its bus inputs from a ``BUFx4_ASAP7_75t_R``
   and its reset, configuration and scan inputs from an

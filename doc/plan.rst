@@ -388,7 +388,8 @@ package sets the chain counts below, which give 72 scan ports at the top. Slice
 *i* uses ``scan_in`` and ``scan_out`` bits 10 *i* to 10 *i* + 9, and the top's
 own chains use bits 40 to 71. The flow stitches the chains by location and
 balances their lengths. The counts below are those of the scan stitching at
-global placement in the build of commit 1db65ad.
+global placement in the build of the six-word metadata banks (RTL of commit
+08845f6).
 
 .. list-table::
    :header-rows: 1
@@ -406,17 +407,17 @@ global placement in the build of commit 1db65ad.
    * - top, ``core_clk``
      - 31
      - 15,872
-     - 12,143
-     - 30 of 392, one of 383
+     - 13,399
+     - 30 of 433, one of 409
    * - top, ``hclk``
      - 1
      - 512
      - 57
      - 57
 
-The top's 12,205 flops include five that stay off the chains, the two stages of
+The top's 13,461 flops include five that stay off the chains, the two stages of
 the core reset synchronizer and the first stages of three synchronizers. At
-100 MHz the longest chain, 402 flops, shifts in 4.0 us.
+100 MHz the longest chain, 433 flops, shifts in 4.3 us.
 
 Floorplan
 ---------
@@ -1271,8 +1272,8 @@ fixed at RTL freeze.
      - 37,616, or 34,891 without buffers, ties, slices and memories
      - *Top placement*
    * - top flops, clock gates
-     - 11,764, 317 (12,205 and 321 on the two-word banks, build of commit
-       1db65ad)
+     - 11,764, 317 (13,461 and 337 on the six-word banks, synthesis of
+       commit 08845f6)
      - as above
    * - top cell area at synthesis
      - 6,055 um² of logic cells

@@ -18,13 +18,27 @@ anser_slice,wire_length_um,247450
 anser_top,bench_latency_cycles,16
 anser_top,bench_lines_per_kcycle,1000
 anser_top,bench_md_rate_alternating,1000
-anser_top,bench_md_rate_lines_per_kcycle,993
+anser_top,bench_md_rate_interleaved_3_layout_0,1000
+anser_top,bench_md_rate_interleaved_3_layout_1,1000
+anser_top,bench_md_rate_interleaved_3_layout_2,1000
+anser_top,bench_md_rate_interleaved_4_layout_0,1000
+anser_top,bench_md_rate_interleaved_4_layout_1,999
+anser_top,bench_md_rate_interleaved_4_layout_2,1000
+anser_top,bench_md_rate_interleaved_6_layout_0,1000
+anser_top,bench_md_rate_interleaved_6_layout_1,1000
+anser_top,bench_md_rate_interleaved_6_layout_2,1000
+anser_top,bench_md_rate_interleaved_8_eight_in_one_bank,984
+anser_top,bench_md_rate_interleaved_8_layout_0,1000
+anser_top,bench_md_rate_interleaved_8_layout_1,1000
+anser_top,bench_md_rate_interleaved_8_layout_2,1000
+anser_top,bench_md_rate_interleaved_8_seven_in_one_bank,998
+anser_top,bench_md_rate_lines_per_kcycle,984
 anser_top,bench_md_rate_random,1000
 anser_top,bench_md_rate_step_2,1000
-anser_top,bench_md_rate_step_2_mixed,997
+anser_top,bench_md_rate_step_2_mixed,1000
 anser_top,bench_md_rate_step_2_paired,1000
 anser_top,bench_md_rate_step_4,1000
-anser_top,bench_md_rate_step_4_mixed,993
+anser_top,bench_md_rate_step_4_mixed,997
 anser_top,bench_md_rate_step_4_paired,1000
 anser_top,bench_md_rate_step_8,1000
 anser_top,bench_md_rate_step_8_mixed,1000
@@ -33,16 +47,16 @@ anser_top,bench_md_rate_streams_0,1000
 anser_top,bench_md_rate_streams_1,999
 anser_top,bench_one_bank_lines_per_kcycle,505
 anser_top,bench_strided_lines_per_kcycle,996
-anser_top,cell_area_um2,9341.57
+anser_top,cell_area_um2,10200.3
 anser_top,core_area_um2,69359.2
 anser_top,die_area_um2,69788.6
 anser_top,excepted_endpoints,420
 anser_top,exceptions,20
-anser_top,hold_slack_ns,0.003339
+anser_top,hold_slack_ns,0.004844
 anser_top,max_delays_ns,13
 anser_top,period_ns,1
-anser_top,power_mw,308.46
-anser_top,setup_slack_ns,0.012912
-anser_top,synth_cells,39536
-anser_top,timed_endpoints,54033
-anser_top,wire_length_um,657633
+anser_top,power_mw,310.131
+anser_top,setup_slack_ns,0.008754
+anser_top,synth_cells,42424
+anser_top,timed_endpoints,59089
+anser_top,wire_length_um,692611
