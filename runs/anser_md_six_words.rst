@@ -214,8 +214,7 @@ databases, after the slice's sign-off had passed:
      synth_cells=42424 placed_cells=60231 utilisation_pct=78.54 wire_length_um=692611 ir_drop_pct=1.3953
 
 Its ``record`` check wrote the figures to runs/signoff.csv instead of comparing
-them, so no run has compared this build's top figures with a record. The own
-checks ran as their own make targets:
+them. The own checks first ran as their own make targets:
 
 .. code-block:: text
 
@@ -238,7 +237,19 @@ sign-off. Flat timing met setup at SS and hold at SS and FF in both modes:
    every timed group stays within its budget (cfg 483 of 540 ps, ftc_ing_credit 103 of 170 ps,
    ftc_ing 415 of 440 ps, core_rst_n 366 of 410 ps, scan 675 of 720 ps and 4,169 of 4,220 ps)
 
+``make signoff`` on commit bfc8675 kept every stage and the slice's sign-off,
+ran the top's sign-off again, now comparing the record, and the own checks:
+
+.. code-block:: text
+
+   anser_top: SIGNOFF PASS, 30 checks passed (record 47 of 47)
+   signoff-top    PASS  2196 s
+   scan-top       PASS  9 s
+   bus-plan       PASS  16 s
+   measure-top    PASS  314 s     (drop 1.137% VDD and 1.397% VSS)
+   flat-timing    PASS  1124 s    (the figures above)
+   make signoff: PASS
+
 ``make ci`` passed (exit status 0) in a clean clone of commit 74f2cf4 with an
-empty HOME. Not run on this build: ``make signoff`` as one run,
-``signoff run --release``, ``make handoff``, the bus plan check's self-test and
+empty HOME. Not run on this build: ``signoff run --release``, ``make handoff``, the bus plan check's self-test and
 the top floorplan check's self-test.

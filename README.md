@@ -10,7 +10,7 @@ The picture is the final top of the build of the six-word metadata banks (`make 
 
 The RTL changed after release 1.0 (commit 2f64077) to mend faults that failing tests showed. The metadata data banks keep six open words, fill one only where none of the bank's last seven writes used it, and queue four updates, so that hits sustain the line rate where updates alternate between words of one bank, streams change word in one bank, or three to eight streams taken in turn meet in one bank (`md_rate`). A register write cut by `hresetn` no longer crosses to the core with the reset cycle's data (`ahb_cut`). The port budget check of flat timing fails on a group outside its budget, and CI holds the top's placed design and settings to its floorplan and scan targets.
 
-The top was built again from synthesis on the RTL of commit 08845f6 (runs/anser_md_six_words.rst), and the slice's stages, whose inputs have not changed since commit b19c8fe, were kept. The slice's sign-off ran again on the new testbench: SIGNOFF PASS (29 checks, `record` compared). The top's sign-off ran in full on the final databases with `--record`: SIGNOFF PASS (29 checks passed; `record` not applicable, since that option writes the figures to runs/signoff.csv instead of comparing them). A run that compares them, such as `make signoff` on the same databases, was not run on this build. Flat timing meets setup at SS and hold at SS and FF in both modes with every slice port group within its budget, the scan chains shift at both levels, the own measures pass, and the bus plan check passes all 132 of its checks; these ran as their own make targets beside and after the sign-off, not inside one `make signoff`. `signoff run --release` and `make handoff` were not run on this build. Every figure below is from this build, unless it names release 1.0.
+The top was built again from synthesis on the RTL of commit 08845f6 (runs/anser_md_six_words.rst), and the slice's stages, whose inputs have not changed since commit b19c8fe, were kept. The slice's sign-off ran again on the new testbench: SIGNOFF PASS (29 checks, `record` compared). The top's sign-off first ran in full with `--record`, which wrote its figures to runs/signoff.csv (SIGNOFF PASS, `record` not compared). `make signoff` on commit bfc8675 then kept every stage and the slice's sign-off, ran the top's sign-off again and the own checks, and ended in PASS: SIGNOFF PASS at the slice (29 checks) and at the top (30 checks, `record` 47 of 47), both with `lock` compared; flat timing meets setup at SS and hold at SS and FF in both modes with every slice port group within its budget; the scan chains shift at both levels; the own measures pass; and the bus plan check passes all 132 of its checks. `signoff run --release` and `make handoff` were not run on this build. Every figure below is from this build, unless it names release 1.0.
 
 The RTL was frozen at commit a206f77 (the metadata controller's set read), together with the testbench fix of commit 89b2afd, and has changed since only for the mends above (commits f78f930, 7198292, 329450f and 08845f6). An RTL change needs a reason from a report, a review or a failing test, named in its commit. The outlines are fixed: the slice is 59.832 x 166.32 um (9,951.3 um2), and the top 397.656 x 175.5 um (69,788.6 um2). The top's column was sized at 48% at freeze and keeps that width, 132.246 um, so the six-word banks raise its utilization at synthesis to 52.1% (doc/design_review.rst, rows W1, F1 and L4). No ECO script or patch belongs to an earlier layout: the top's threshold swaps, repair rounds and closing ECO are stages of the flow, which chose their edits afresh on this layout.
 
@@ -32,10 +32,10 @@ The RTL was frozen at commit a206f77 (the metadata controller's set read), toget
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | slice and top sign-off, `mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 433 (29,536 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-All figures come from the build of the six-word banks (RTL of commit 08845f6, top built from synthesis, slice stages of commit b19c8fe): the sign-off runs above, `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks. runs/signoff.csv holds the top's figures of this build, written by that sign-off run with `--record`, and the slice's recorded figures, which the slice's `record` check compared and passed. `make ci` passed (exit status 0) in a clean clone with an empty HOME on commit 74f2cf4, run with `TOP_THREADS=4 SLICE_THREADS=2` beside the build.
+All figures come from the build of the six-word banks (RTL of commit 08845f6, top built from synthesis, slice stages of commit b19c8fe): the sign-off runs above, `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks. runs/signoff.csv holds the top's figures of this build, written by its first sign-off run with `--record` and compared by the second (47 of 47), and the slice's recorded figures, which the slice's `record` check compared and passed. `make ci` passed (exit status 0) in a clean clone with an empty HOME on commit 74f2cf4, run with `TOP_THREADS=4 SLICE_THREADS=2` beside the build.
 
 Closed:
-- One `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check. On this build it built the top to GDS; its sign-off steps were then run by hand, as the status says. No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (9 pins on this build, each given a delay cell).
+- One `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check (the build above, whose second `make signoff` passed). No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (9 pins on this build, each given a delay cell).
 - The bus plan check (`make bus-plan`) holds the routed top and the final slice to the plan's table bus by bus: stations, feedthroughs per instance, layers and pins, repeater count, spacing and end cells. It passes all 132 checks on this build. The causes of the 11 misses on the build of a5cf432 are fixed in the flow: the slice's repeater strips are released after global placement, each feedthrough wire's end cells are fixed on the band site nearest their pin, and the top blocks M7 over the slices (runs/anser_bus_plan.rst). Its self-test edits the databases in 34 ways and missed none on the release 1.0 build; it was not run on this build.
 - The testbench passes at both levels, with coverage and mutant bars met, and measures the line rate on metadata hits (`md_rate`, with two words of one bank in turn, two streams, steps on three way layouts, random lines, and 3, 4, 6 and 8 streams taken in turn over random regions, among them layouts where seven and eight current words meet in one bank) and writes cut by `hresetn` (`ahb_cut`). It checks the exact edge at which the L2 ports open after a core reset, and the four-state run drives every input X wherever the specification says it is not sampled, on the RTL and on the top's logic mapped to gates (doc/testplan.rst).
 - The slice passes sign-off: routing, DRC, LVS, electrical, timing in both modes at the slow and fast corners, equivalence, gate-level simulation, crossings, power, IR drop and placement. Its corridor bands are fed by M6 pairs, and a third M5 pair crosses each compressed register file.
@@ -47,7 +47,6 @@ Closed:
 - CI holds the top's global placement and settings to the floorplan and scan targets (`scripts/check_floorplan_top.tcl`), and the top's floorplan keeps the frozen outline at any cell count. The check passed on the CI placement of commit 74f2cf4, on the six-word banks with the column at 52.1%; its self-test caught each of its twelve edits on the global placement of the build of commit 1db65ad and was not run on this build.
 
 Open:
-- The top's figures in runs/signoff.csv were written by this build's own sign-off run (`--record`), so no run has compared this build's top figures with a record yet; `make signoff` on the same databases would.
 - The metadata hit rate stays under 950 lines per 1,000 cycles where one bank takes every update for a stretch of new words, which the bank's single port without a write mask cannot serve faster: 803, 894, 947 and 977 at line steps of 8, 4, 2 and 1 with every word of a stream in one bank, 947 at step 8 with runs of four consecutive words in one bank (`make md-rate-one-bank`, which fails, outside CI), and one update per two cycles for a run of new words of one bank (`metadata`, 505). The interface specification states the bank rule that gives these rates (*Metadata cache*), and signoff/pending lists the miss. Nine or more streams whose current words all lie in one bank would displace each other's open words; the testbench has no such case.
 - The slice's bus inputs are timed with a BUFx4 drive, where flat timing read slews of up to 287 ps just inside them; flat timing times them at their real slews. The control and scan inputs take an HB1xp67 for setup, and the slice's views hold the top to that slew at the timed ones.
 - The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 360 ps of the 410 ps budget on this build.

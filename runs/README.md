@@ -44,4 +44,4 @@ Each row is a run that decided something; its record is the .rst file named in t
 | top, closing ECO sizing the cells of setup paths on the extraction | 32565ef | final, GDS, full sign-off at both levels (PASS); make signoff PASS; flat timing met; bus plan check 132 of 132 | +0.0090 (sign-off) | 0 | +0.0046 (sign-off) | 0 (global) | 0 | 8,842 (sign-off) | anser_bus_plan.rst |
 | release 1.0: clean build by make signoff on the moved slice budgets, --release at both levels | 2f64077 (build began empty at 71bab99) | final, GDS, full sign-off at both levels (PASS, --release PASS); make signoff PASS; flat timing met with every port group in budget; bus plan check 132 of 132 | +0.0090 (sign-off) | 0 | +0.0046 (sign-off) | 0 (global) | 0 | 8,842 (sign-off) | anser_bus_plan.rst |
 | two-word metadata banks with queues of four, column at its frozen width: build from an empty folder | 1db65ad (slice at b19c8fe, top from synthesis at 7198292) | final, GDS, full sign-off at both levels (PASS after the record was renewed); make signoff PASS; flat timing met with every port group in budget; bus plan check 132 of 132 | +0.0129 (sign-off) | 0 | +0.0033 (sign-off) | 0 (global) | 0 | 9,342 (sign-off) | anser_md_banks.rst |
-| six-word metadata banks, top rebuilt from synthesis | 08845f6 (slice stages of b19c8fe) | final, GDS, full sign-off at both levels (PASS; the top's run with --record, record not compared); flat timing met; bus plan check 132 of 132 | +0.0088 (sign-off) | 0 | +0.0048 (sign-off) | 0 (global) | 0 | 10,200 (sign-off) | anser_md_six_words.rst |
+| six-word metadata banks, top rebuilt from synthesis | 08845f6 (slice stages of b19c8fe) | final, GDS, full sign-off at both levels (PASS, record renewed by a first run with --record); make signoff PASS; flat timing met; bus plan check 132 of 132 | +0.0088 (sign-off) | 0 | +0.0048 (sign-off) | 0 (global) | 0 | 10,200 (sign-off) | anser_md_six_words.rst |
