@@ -11,12 +11,11 @@ plan.
 
 The figures in this guide come from the build of the six-word metadata banks
 (RTL of commit 08845f6) at both levels, and each one names the run that gave
-it. On that build both levels pass their full sign-off with 29 checks, the
-slice at setup +8.8 ps and hold +2.9 ps and the top at setup +8.8 ps and hold
-+4.8 ps. Flat timing of
-the top with its four slices meets setup at SS and hold at SS and FF in both
-modes, and every slice port group stays within its budget
-(``make flat-timing``).
+it. On that build both levels pass their full sign-off, the slice with 29
+checks (setup +8.8 ps, hold +2.9 ps) and the top with 30 (setup +8.8 ps, hold
++4.8 ps). Flat timing of the top with its four slices meets setup at SS and
+hold at SS and FF in both modes, and every slice port group stays within its
+budget (``make flat-timing``).
 
 Hand-off views
 --------------
@@ -269,7 +268,8 @@ feed on M9 alone.
 The top draws 310.13 mW at the typical corner on the testbench's sustained
 workload, each slice counted at the 65.44 mW of its own sign-off run (top
 sign-off, ``power``, build of the six-word banks). That is about 443 mA on
-each rail, or about 23 mA a strap. Both figures are estimates (see `Estimates`_).
+each rail, or about 23 mA a strap. Both figures are estimates (see
+`Estimates`_).
 
 The specification allows 3% of static drop on each rail. The two levels'
 drops add, because the top's drop is measured to the slices' M6 supply pins
@@ -300,11 +300,10 @@ The first figure in each cell is sign-off's ``ir`` check and the one in
 parentheses the project's own measure. All of them are from the build of the
 six-word banks, the slice's from its sign-off and ``make measure-slice`` and
 the top's from its sign-off and ``make measure-top``. The top's worst points
-in sign-off lie in ``u_slice3`` for ``VDD`` and in ``u_slice0`` for
-``VSS``. The slice's worst
-points are at a raw-buffer register file. If your chip holds the block's cells
-to 3% from your supply, the unused part is what is left for your grid and for
-the run along each strap.
+in sign-off lie in ``u_slice3`` for ``VDD`` and in ``u_slice0`` for ``VSS``.
+The slice's worst points are at a raw-buffer register file. If your chip holds
+the block's cells to 3% from your supply, the unused part is what is left for
+your grid and for the run along each strap.
 
 Clocks
 ------
@@ -481,12 +480,12 @@ an ``HB1xp67_ASAP7_75t_R`` for setup.
 Scan
 ----
 
-The block has 72 scan chains, each in one clock domain, with chain *i*
-running from ``scan_in[i]`` to ``scan_out[i]``. Every flop is on a chain
-except the two stages of the core reset synchronizer and the first stages of
-three synchronizers. The figures are from ``make scan-top`` on the final
-netlists of the build of the six-word metadata banks (RTL of commit 08845f6), which shifts a walking one, a walking
-zero and random bits through every chain.
+The block has 72 scan chains, each in one clock domain, with chain *i* running
+from ``scan_in[i]`` to ``scan_out[i]``. Every flop is on a chain except the
+two stages of the core reset synchronizer and the first stages of three
+synchronizers. The figures are from ``make scan-top`` on the final netlists of
+the build of the six-word metadata banks (RTL of commit 08845f6), which shifts
+a walking one, a walking zero and random bits through every chain.
 
 .. list-table::
    :header-rows: 1
