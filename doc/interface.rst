@@ -309,12 +309,13 @@ updated in turn keep six of them open. Hits go to the banks in order, and a
 bank that holds four waiting hits holds back the others. A miss or an
 invalidate closes every open word.
 
-Sequential streams taken in turn therefore run at one update per cycle unless
-one bank takes every update, because a bank that holds the current words of up
-to eight of them serves six from open words and each of the others in two
-cycles. When one bank takes every update, as for a stream whose words all lie
-in one bank, each new word costs a cycle, and so does each update beyond six
-open words. A run of hits that each open a new word of one bank is served at
+Up to eight sequential streams taken in turn therefore run at one update per
+cycle unless one bank takes every update, because a bank that holds the current
+words of up to eight of them serves six from open words and each of the others
+in two cycles. When one bank takes every update, as for a stream whose words
+all lie in one bank, each new word costs a cycle, and so does each update
+beyond six open words. Nine or more words of one bank updated in turn take two
+cycles each. A run of hits that each open a new word of one bank is served at
 one every two cycles. When updates back up, the block holds back fabric lines,
 and then the L2 ports, until they drain.
 

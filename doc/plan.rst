@@ -235,16 +235,16 @@ that up to eight rows of one bank taken in turn leave six open rather than
 displacing each other at every update. A four-entry queue in front of each
 bank absorbs the read cycles while stage 3 hands hits to the banks in order.
 
-The cache therefore sustains one update per cycle for sequential streams taken
-in turn unless one bank takes every update. A bank that holds the current
-words of seven or eight of them serves six from open words and the others in
-two cycles each. With random regions, three to eight streams spread their
-current words over the four banks, but three or more often meet in one bank
-for a stretch of words, which two open words could not serve. A new word in a
-bank that takes every update still costs one cycle, so two sequential streams
-whose current words share a bank run at about 32 lines in 33 cycles, and a run
-of hits that opens a new word of one bank on every update takes two cycles
-each, which is the bank port's limit.
+The cache therefore sustains one update per cycle for up to eight sequential
+streams taken in turn unless one bank takes every update. A bank that holds the
+current words of seven or eight of them serves six from open words and the
+others in two cycles each. With random regions, three to eight streams spread
+their current words over the four banks, but three or more often meet in one
+bank for a stretch of words, which two open words could not serve. A new word
+in a bank that takes every update still costs one cycle, so two sequential
+streams whose current words share a bank run at about 32 lines in 33 cycles,
+and a run of hits that opens a new word of one bank on every update takes two
+cycles each, which is the bank port's limit.
 
 The control registers (``CTRL``, ``STATUS``, ``CMD`` and the counters) exist
 only in the core domain. `Clocks, resets and modes`_ describes the crossing.
