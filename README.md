@@ -32,7 +32,7 @@ The RTL was frozen at commit a206f77 (the metadata controller's set read), toget
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20 | slice and top sign-off, `mutants` |
 | scan shift through every chain | all pass | slice 10 chains of 402, top 72 chains of 57 to 433 (29,536 scan flops) on the final netlists | `make scan-slice`, `make scan-top` |
 
-All figures come from the build of the six-word banks (RTL of commit 08845f6, top built from synthesis, slice stages of commit b19c8fe): the sign-off runs above, `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks. runs/signoff.csv holds the top's figures of this build, written by its first sign-off run with `--record` and compared by the second (47 of 47), and the slice's recorded figures, which the slice's `record` check compared and passed. `make ci` passed (exit status 0) in a clean clone with an empty HOME on commit 74f2cf4, run with `TOP_THREADS=4 SLICE_THREADS=2` beside the build.
+All figures come from the build of the six-word banks (RTL of commit 08845f6, top built from synthesis, slice stages of commit b19c8fe): the sign-off runs above, `make flat-timing` on the netlists and parasitics of the top's sign-off run, and the own checks. runs/signoff.csv holds the top's figures of this build, written by its first sign-off run with `--record` and compared by the second (47 of 47), and the slice's recorded figures, which the slice's `record` check compared and passed. `make ci` passed (exit status 0) in clean clones with an empty HOME on commit 74f2cf4, run with `TOP_THREADS=4 SLICE_THREADS=2` beside the build, and on commit e851ca2 at the pinned thread counts.
 
 Closed:
 - One `make signoff` rebuilds both levels from the committed files, ECOs included, signs each off in full and runs every own check (the build above, whose second `make signoff` passed). No stage reads a file kept by hand: the repair rounds run from the committed route, and the closing ECO takes its hold pins from flat timing that it runs on the repaired route (9 pins on this build, each given a delay cell).
@@ -47,7 +47,7 @@ Closed:
 - CI holds the top's global placement and settings to the floorplan and scan targets (`scripts/check_floorplan_top.tcl`), and the top's floorplan keeps the frozen outline at any cell count. The check passed on the CI placement of commit 74f2cf4, on the six-word banks with the column at 52.1%; its self-test caught each of its twelve edits on the global placement of the build of commit 1db65ad and was not run on this build.
 
 Open:
-- The metadata hit rate stays under 950 lines per 1,000 cycles where one bank takes every update for a stretch of new words, which the bank's single port without a write mask cannot serve faster: 803, 894, 947 and 977 at line steps of 8, 4, 2 and 1 with every word of a stream in one bank, 947 at step 8 with runs of four consecutive words in one bank (`make md-rate-one-bank`, which fails, outside CI), and one update per two cycles for a run of new words of one bank (`metadata`, 505). The interface specification states the bank rule that gives these rates (*Metadata cache*), and signoff/pending lists the miss. The specification promises the rate for up to eight streams taken in turn: by the bank rule, a bank that holds eight current words needs ten cycles for their eight updates, and nine or more words of one bank updated in turn take two cycles each, so nine or more streams fall below the rate where eight or more of their current words meet in one bank. The testbench has no case of nine or more streams.
+- The metadata hit rate stays under 950 lines per 1,000 cycles where one bank takes every update for a stretch of new words, which the bank's single port without a write mask cannot serve faster: 803, 894, 947 and 977 at line steps of 8, 4, 2 and 1 with every word of a stream in one bank, 947 at step 8 with runs of four consecutive words in one bank (`make md-rate-one-bank`, which fails, outside CI), and one update per two cycles for a run of new words of one bank (`metadata`, 505). The interface specification states the bank rule that gives these rates (*Metadata cache*), and signoff/pending lists the miss. The specification promises the rate for up to eight streams taken in turn; by the same rule, nine or more streams fall below it where eight or more of their current words meet in one bank. The testbench has no case of nine or more streams.
 - The slice's bus inputs are timed with a BUFx4 drive, where flat timing read slews of up to 287 ps just inside them; flat timing times them at their real slews. The control and scan inputs take an HB1xp67 for setup, and the slice's views hold the top to that slew at the timed ones.
 - The repair rounds' 360 ps of setup at the slice reset pins was derived on an older slice and not derived again; flat timing reads 360 ps of the 410 ps budget on this build.
 - The global route's estimate of the worst path lies 8.8 ps from the extraction of the detailed route on this build (-73.7 ps against -64.9 ps), inside the goal of about 20 ps, but it is not held by any check: it was 11.0 ps on release 1.0 and 28.3 ps on the build of commit 1db65ad.
